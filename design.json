@@ -1,0 +1,37 @@
+{
+  "top": "bearberry_fec",
+  "files": [
+    "rtl/fec_clock_gate.v",
+    "rtl/fec_sram_64x256.v",
+    "rtl/fec_max_star.v",
+    "rtl/fec_check_node.v",
+    "rtl/fec_lane.v",
+    "rtl/fec_message_memory.v",
+    "rtl/fec_partition_control.v",
+    "rtl/fec_partition.v",
+    "rtl/fec_skid_buffer.v",
+    "rtl/fec_intake.v",
+    "rtl/fec_llr_memory.v",
+    "rtl/fec_cyclic_shifter.v",
+    "rtl/fec_syndrome_check.v",
+    "rtl/bearberry_fec.v"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.176, "target_ns": 1.176}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "bearberry_fec_tb",
+    "files": ["tb/bearberry_fec_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/fec_model.py",
+  "macros": ["fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/bearberry_fec.mk", "sdc": ["constraints/bearberry_fec.func.sdc"]},
+  "goal": {"figure": "bench_circulant_rate", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

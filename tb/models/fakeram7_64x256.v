@@ -1,0 +1,30 @@
+// ============================================================================
+// fakeram7_64x256.v : behavioural model of the 64x256 SRAM macro
+// ============================================================================
+
+module fakeram7_64x256 (
+    input  wire         clk,
+    input  wire         ce_in,
+    input  wire         we_in,
+    input  wire [5:0]   addr_in,
+    input  wire [255:0] wd_in,
+    output reg  [255:0] rd_out
+);
+
+    reg [255:0] memory [0:63];
+
+    // Write replaces the word; a read returns the stored word at the edge
+    always @(posedge clk) begin
+        if (ce_in && we_in) begin
+            memory[addr_in] <= wd_in;
+        end
+    end
+
+    // Output holds its value on writes and idle cycles
+    always @(posedge clk) begin
+        if (ce_in && !we_in) begin
+            rd_out <= memory[addr_in];
+        end
+    end
+
+endmodule

@@ -71,8 +71,9 @@ after it is first sampled high. While the internal reset is active:
 * ``op_ready``, ``vld_ready`` and ``vst_valid`` are 0, so no port accepts
   or offers a transfer;
 * operations in flight, skid buffer contents and pending write-backs are
-  discarded. LLR memory and check-message memory contents are kept but are
-  not defined for the next codeword;
+  discarded. LLR memory and check-message memory contents, the vector
+  registers and the normalization register are kept but are not defined for
+  the next codeword, so a program writes each of them before it reads it;
 * the configuration returns to Z = 64, offset 0, 32 layers;
 * ``status`` is 0.
 
@@ -196,8 +197,9 @@ operation. A CONFIG packet inside an open layer is discarded (section 5.4).
 
 An LDPC layer is a run of UPDATE operations, one per column. The first has
 ``first`` set, the last has ``last`` set (both for a layer of one column).
-Every operation of a layer carries the layer's entry and codeword and a
-distinct column position. In each lane ``i < Z``:
+The entry, codeword and init of a layer are those of its first UPDATE, and
+the other UPDATEs of the layer ignore these fields. Every UPDATE of a layer
+carries a distinct column position from 0 to 9. In each lane ``i < Z``:
 
 1. ``L`` is lane ``i`` of the shifted LLR[address].
 2. ``R_old`` is 0 when ``init`` is set, else the message of this column
@@ -222,6 +224,10 @@ saturated posterior from being pulled across zero by one message.
 Lanes at or above Z read 0, write an entry of 0, raise no flag and are
 written back as 0.
 
+R_old comes from the entry as it was read for the first UPDATE, so an
+MSTORE to the entry of an open layer does not change the layer's messages,
+and the layer's own entry write replaces the stored value when it closes.
+
 4.3 Write-back flags
 --------------------
 
@@ -241,8 +247,10 @@ computes in each lane below Z, with registers read before the operation::
 
 ``maxstar(x, y) = max(x, y) + corr(|x - y|)``, with corr equal to 3 for a
 difference of 0, 2 for 1 to 2, 1 for 3 to 6 and 0 above. Intermediate values
-are exact. When ra equals rb the second result is kept. A result outside
--128 to 127 sets the saturation flag.
+are exact. When ra equals rb the second result is kept. Either result outside
+-128 to 127 sets the saturation flag, also when it is not written (ra equal
+to rb, or a register number at or above the count). Lanes at or above Z keep
+their registers and their normalization register.
 
 RLOAD writes lane ``i`` of the shifted LLR[address] into r[ra]. RSTORE
 writes r[ra] of every lane below Z into LLR[address], and 0 above. MSTORE
@@ -255,7 +263,8 @@ Lanes at or above Z keep their registers.
 
 VLOAD writes the next word of the vector load port, all 64 lanes as given,
 to LLR[address]. It waits for the word. VSTORE sends the shifted
-LLR[address], lanes at or above Z as 0, to the vector store port.
+LLR[address], lanes at or above Z as 0, to the vector store port. A
+discarded VLOAD takes no load word, and a discarded VSTORE sends none.
 
 5. Ordering
 ===========
@@ -305,7 +314,12 @@ write-back that cannot start before the layer closes:
   open layer, including a second UPDATE of one address in the layer;
 * UPDATE with ``first`` set inside an open layer, and UPDATE with ``first``
   clear outside one;
+* UPDATE with a column position above 9, or with a column position already
+  used in the open layer;
 * an illegal operation code.
+
+An operation that is discarded inside an open layer leaves the layer open.
+An MSTORE to the entry of the open layer is not discarded (section 4.2).
 
 The last UPDATE of a layer waits while three earlier layers still wait for
 write-back, and while its first write-back would be written more than 13
@@ -351,14 +365,19 @@ Bits     Name                 Meaning
 
 CLEAR clears saturation (clear bit 0), sequence_error (bit 1) and
 turnaround (bit 2). An UPDATE with ``first`` and ``init`` set clears the
-done flag and the clean-layer count of its codeword.
+done flag and the clean-layer count of its codeword. This clear takes effect
+in write-back order, when its layer is written back and before that layer is
+counted, so layers of the previous codeword that are still waiting for
+write-back are counted before it. CONFIG and CLEAR leave the done flags and
+the counts unchanged.
 
 A layer is clean when, over lanes below Z, no written-back column changed
 a hard decision and the exclusive OR of the hard decisions of its
 written-back columns is 0 in every lane. Each codeword counts consecutive
-clean layers in write-back order, and its done flag is set when the count
-reaches the configured number of layers. An unclean layer restarts the
-count.
+clean layers in write-back order, and its done flag is set when the count is
+at least the configured number of layers. An unclean layer restarts the
+count. The count stops at 63. The done flag stays set until the clear above
+or a reset.
 
 7. Latency
 ==========

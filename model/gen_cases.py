@@ -1,0 +1,375 @@
+# ============================================================================
+# gen_cases.py : testbench inputs and expected outputs
+# ============================================================================
+
+import argparse
+import pathlib
+import sys
+
+import numpy as np
+
+import bg2
+import fec_model as fm
+import scheduler
+
+CASES = ("workload", "degree10", "rails", "turbo", "zsweep", "hazards", "illegal", "small")
+
+
+class Builder(scheduler.Stream):
+    def op(self, opcode, **fields):
+        self.place(fm.encode(opcode, **{name: int(value) for name, value in fields.items()}))
+
+    def vload(self, address, lanes):
+        self.place(fm.encode(fm.VLOAD, address=address), np.asarray(lanes))
+
+    def layer(self, addresses, shifts, entry, init, codeword=0):
+        for index, (address, shift) in enumerate(zip(addresses, shifts)):
+            self.op(fm.UPDATE, address=address, shift=shift, entry=entry, column=index,
+                    first=index == 0, last=index == len(addresses) - 1, init=init, codeword=codeword)
+
+
+def random_lanes(rng, low=-60, high=60):
+    return rng.integers(low, high + 1, fm.LANES)
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+
+def workload():
+    return scheduler.workload()
+
+
+def degree10():
+    """A degree-10 layer and degree-3 layers, with init and then with messages, then short layers."""
+    rng = np.random.default_rng(102)
+    stream = Builder()
+    stream.op(fm.CONFIG, z=64, offset=2, layers=32)
+    for address in range(28):
+        stream.vload(address, random_lanes(rng))
+    layers = [list(range(10)), [10, 11, 12], [13, 14, 15], [16, 17, 18], [19, 20, 21],
+              [22, 23, 24], [0, 25, 5], [26, 1, 9], [27, 3, 7]]
+    for init in (1, 0):
+        for entry, addresses in enumerate(layers):
+            stream.layer(addresses, rng.integers(0, 64, len(addresses)), entry, init)
+
+    # Layers of two columns and one after a degree-10 layer reach the limit of three finished
+    # layers, which layers of three or more columns never reach before the 13-cycle guard.
+    short = [list(range(10))] + [[10 + 2 * index, 11 + 2 * index] for index in range(6)]
+    short += [[index] for index in range(22, 26)]
+    for entry, addresses in enumerate(short, start=len(layers)):
+        stream.layer(addresses, rng.integers(0, 64, len(addresses)), entry, 1)
+    for address in range(28):
+        stream.op(fm.VSTORE, address=address, shift=rng.integers(0, 64))
+    return stream
+
+
+def entry_lanes(rng):
+    """Random LDPC entries in every lane, with large minima and all spare bits used."""
+    min1 = rng.integers(20, 128, fm.LANES)
+    min2 = np.minimum(min1 + rng.integers(0, 40, fm.LANES), 127)
+    index = rng.integers(0, 4, fm.LANES)
+    signs = rng.integers(0, 1 << 10, fm.LANES)
+    spare = rng.integers(0, 16, fm.LANES)
+    return min1 | (min2 << 7) | (index << 14) | (signs << 18) | (spare << 28)
+
+
+def store_entry(stream, entry, values, scratch):
+    """Writes 32-bit lane values to a message entry through registers 0 to 3."""
+    for byte in range(4):
+        lanes = ((values >> (8 * byte)) & 0xFF).astype(np.uint8).astype(np.int8)
+        stream.vload(scratch + byte, lanes)
+        stream.op(fm.RLOAD, address=scratch + byte, shift=0, ra=byte)
+    stream.op(fm.MSTORE, entry=entry, group=0)
+
+
+def rails():
+    """Posteriors at the rails against large opposite messages, then a decode with saturated columns."""
+    rng = np.random.default_rng(103)
+    stream = Builder()
+    stream.op(fm.CONFIG, z=64, offset=0, layers=32)
+
+    # Crafted entries against rail posteriors
+    model = fm.Slot()
+    for layer in range(4):
+        entry = 40 + layer
+        values = entry_lanes(rng)
+        store_entry(stream, entry, values, 100)
+        shifts = rng.integers(0, 64, 4)
+        for column in range(4):
+            old = model.message(values, column)
+            rail = np.where(old > 0, -128, 127)
+            moderate = rng.integers(-30, 31, fm.LANES)
+            lanes = np.where(rng.random(fm.LANES) < 0.8, rail, moderate)
+            stream.vload(4 * layer + column, np.roll(lanes, shifts[column]))
+        stream.layer([4 * layer + column for column in range(4)], shifts, entry, init=0)
+    stream.op(fm.MLOAD, entry=40, group=0)
+    for register in range(4):
+        stream.op(fm.RSTORE, address=20 + register, ra=register)
+    for address in list(range(16)) + list(range(20, 24)):
+        stream.op(fm.VSTORE, address=address, shift=0)
+
+    # Codeword with saturated columns, a few lanes of the two columns of highest degree at the wrong rail
+    stream.op(fm.CONFIG, z=64, offset=scheduler.OFFSET, layers=32)
+    code = scheduler.Code(64)
+    codeword = scheduler.random_codeword(code, 2.0, rng)
+    sign = 1 - 2 * codeword.bits.astype(np.int32)
+    for column in range(14, 30):
+        codeword.llr[column] = np.where(sign[column] > 0, 127, -128)
+    for column in (0, 1):
+        lanes = rng.choice(fm.LANES, 3, replace=False)
+        codeword.llr[column][lanes] = np.where(sign[column][lanes] > 0, -128, 127)
+    codeword.addresses = list(range(40, 82))
+    for column, address in enumerate(codeword.addresses):
+        stream.vload(address, codeword.llr[column])
+    scheduler.decode_alone(stream, code, codeword, 0)
+    for word in scheduler.store_words(code, codeword):
+        stream.place(word)
+    return stream
+
+
+def butterfly_step(stream, address, shift, pairs):
+    for index, (ra, rb) in enumerate(pairs):
+        stream.op(fm.BUTTERFLY, address=address, shift=shift, ra=ra, rb=rb, step=index == 0)
+
+
+def store_registers(stream, base, registers=range(8)):
+    for register in registers:
+        stream.op(fm.RSTORE, address=base + register, ra=register)
+    for register in registers:
+        stream.op(fm.VSTORE, address=base + register, shift=0)
+
+
+def turbo():
+    """Forward and backward max-star recursions, metric stores and loads, lanes above Z."""
+    rng = np.random.default_rng(104)
+    stream = Builder()
+    stream.op(fm.CONFIG, z=64, offset=0, layers=32)
+    steps = 12
+    for step in range(steps):
+        metric = np.where(rng.random(fm.LANES) < 0.75, 20, rng.integers(-40, 41, fm.LANES))
+        stream.vload(step, metric)
+    start = np.full((8, fm.LANES), -64)
+    start[0] = 0
+    start[:, ::5] = rng.integers(-20, 21, (8, len(range(0, fm.LANES, 5))))
+    for register in range(8):
+        stream.vload(16 + register, start[register])
+        stream.op(fm.RLOAD, address=16 + register, shift=0, ra=register)
+    pairings = ([(0, 1), (2, 3), (4, 5), (6, 7)], [(0, 2), (1, 3), (4, 6), (5, 7)],
+                [(0, 4), (1, 5), (2, 6), (3, 7)])
+
+    # Forward, metrics of each step stored in two entries
+    for step in range(steps):
+        butterfly_step(stream, step, step % 64, pairings[step % 3])
+        stream.op(fm.MSTORE, entry=2 * step, group=0)
+        stream.op(fm.MSTORE, entry=2 * step + 1, group=1)
+    store_registers(stream, 32)
+
+    # Store then load of one entry, back to back
+    stream.op(fm.MSTORE, entry=50, group=0)
+    stream.op(fm.MLOAD, entry=50, group=1)
+    store_registers(stream, 40, range(4, 8))
+
+    # Paired stores, then loads of other entries one per cycle
+    stream.op(fm.MSTORE, entry=52, group=0)
+    stream.op(fm.MSTORE, entry=53, group=1)
+    for entry in range(10, 14):
+        stream.op(fm.MLOAD, entry=entry, group=entry & 1)
+    store_registers(stream, 48)
+    stream.op(fm.MSTORE, entry=54, group=0)
+    stream.op(fm.MSTORE, entry=55, group=1)
+    stream.op(fm.MLOAD, entry=10, group=0)
+    stream.op(fm.MLOAD, entry=11, group=1)
+    stream.op(fm.MLOAD, entry=52, group=0)
+    store_registers(stream, 56)
+
+    # Backward over the same metrics
+    for register in range(8):
+        stream.op(fm.RLOAD, address=16 + register, shift=0, ra=7 - register)
+    for step in reversed(range(steps)):
+        butterfly_step(stream, step, (3 * step) % 64, pairings[(step + 1) % 3])
+    store_registers(stream, 64)
+
+    # Lanes at or above Z keep their registers
+    stream.op(fm.CONFIG, z=40, offset=0, layers=32)
+    butterfly_step(stream, 0, 5, pairings[0])
+    stream.op(fm.RLOAD, address=3, shift=50, ra=6)
+    stream.op(fm.MSTORE, entry=56, group=1)
+    stream.op(fm.CONFIG, z=64, offset=0, layers=32)
+    stream.op(fm.MLOAD, entry=56, group=0)
+    store_registers(stream, 72)
+
+    # Without a new normalization the metrics grow until they saturate
+    for step in range(steps):
+        for ra, rb in pairings[step % 3]:
+            stream.op(fm.BUTTERFLY, address=step, shift=0, ra=ra, rb=rb, step=0)
+    store_registers(stream, 80)
+    return stream
+
+
+def zsweep():
+    """Codewords at Z = 2, 52 and 64, each CONFIG right after the last update before it."""
+    rng = np.random.default_rng(105)
+    stream = Builder()
+    runs = ((2, 1, 4.0, 0), (52, 2, 2.0, 1), (64, 3, 2.0, 0))
+    previous = None
+    for number, (z, offset, ebn0_db, slot) in enumerate(runs):
+        stream.op(fm.CONFIG, z=z, offset=offset, layers=32)
+        if previous is not None:
+            for column in range(bg2.INFORMATION_COLUMNS):
+                stream.op(fm.VSTORE, address=previous.addresses[column], shift=0)
+        code = scheduler.Code(z)
+        codeword = scheduler.random_codeword(code, ebn0_db, rng)
+        codeword.addresses = list(range(42 * number, 42 * number + 42))
+        for column, address in enumerate(codeword.addresses):
+            lanes = random_lanes(rng, -128, 127)
+            lanes[:z] = codeword.llr[column]
+            stream.vload(address, lanes)
+
+        # Every shift of one loaded column, lanes above Z included in the load
+        for shift in range(fm.LANES):
+            stream.op(fm.VSTORE, address=codeword.addresses[2], shift=shift)
+        scheduler.decode_alone(stream, code, codeword, slot)
+        if not stream.slot.done[slot]:
+            raise AssertionError(f"codeword at z = {z} did not terminate")
+        previous = codeword
+    for word in scheduler.store_words(code, previous):
+        stream.place(word)
+    return stream
+
+
+def hazards():
+    """Loads and stores against updates in flight, and a store just before a CONFIG."""
+    rng = np.random.default_rng(106)
+    stream = Builder()
+    stream.op(fm.CONFIG, z=64, offset=1, layers=32)
+    for address in range(8):
+        stream.vload(address, random_lanes(rng))
+
+    # Load of an address whose update is in flight
+    stream.layer([0, 1, 2], rng.integers(0, 64, 3), 0, init=1)
+    stream.vload(2, random_lanes(rng, -100, 100))
+    stream.op(fm.VSTORE, address=2, shift=0)
+
+    # Store of a column just updated, and a layer reading it
+    stream.layer([3, 4, 5], rng.integers(0, 64, 3), 1, init=1)
+    stream.op(fm.VSTORE, address=5, shift=9)
+    stream.op(fm.VSTORE, address=3, shift=0)
+    stream.layer([5, 0, 6], rng.integers(0, 64, 3), 1, init=0)
+
+    # Entry read right after its layer, and a register store right after write-back
+    stream.op(fm.MLOAD, entry=1, group=0)
+    store_registers(stream, 20, range(4))
+
+    # Later updates of a layer carry other entry, init and codeword fields, which are ignored
+    stream.op(fm.UPDATE, address=6, shift=11, entry=3, column=0, first=1, init=1)
+    stream.op(fm.UPDATE, address=7, shift=50, entry=9, column=1, last=1, codeword=1)
+    stream.op(fm.MLOAD, entry=3, group=1)
+    store_registers(stream, 24, range(4, 8))
+
+    # Store just before a CONFIG that changes Z
+    stream.op(fm.VSTORE, address=4, shift=7)
+    stream.op(fm.CONFIG, z=40, offset=1, layers=32)
+    stream.op(fm.VSTORE, address=4, shift=7)
+    stream.op(fm.VSTORE, address=4, shift=45)
+    stream.op(fm.CONFIG, z=64, offset=1, layers=32)
+    for address in range(8):
+        stream.op(fm.VSTORE, address=address, shift=0)
+    return stream
+
+
+def illegal():
+    """Discarded operations with the sequence error, then a CLEAR and normal layers."""
+    rng = np.random.default_rng(107)
+    stream = Builder()
+    stream.op(fm.CONFIG, z=64, offset=1, layers=32)
+    for address in range(8):
+        stream.vload(address, random_lanes(rng))
+
+    # Inside an open layer
+    stream.op(fm.UPDATE, address=0, shift=3, entry=1, column=0, first=1, init=1)
+    stream.op(fm.CONFIG, z=32, offset=0, layers=32)
+    stream.op(fm.VSTORE, address=0, shift=0)
+    stream.place(fm.encode(fm.VLOAD, address=0))
+    stream.op(fm.UPDATE, address=1, shift=0, entry=2, column=1, first=1, init=1)
+    stream.op(fm.UPDATE, address=1, shift=0, entry=1, column=12, init=1)
+    stream.op(fm.UPDATE, address=1, shift=0, entry=1, column=0, init=1)
+    stream.op(fm.UPDATE, address=0, shift=0, entry=1, column=3, init=1)
+    stream.op(fm.RSTORE, address=7, ra=0)
+    stream.op(fm.MLOAD, entry=1, group=0)
+    stream.place(11 << 92)
+    stream.op(fm.UPDATE, address=1, shift=5, entry=1, column=1, init=1)
+    stream.op(fm.UPDATE, address=2, shift=9, entry=1, column=2, last=1, init=1)
+
+    # Outside a layer
+    stream.op(fm.UPDATE, address=3, shift=0, entry=1, column=0, last=1, init=1)
+    for opcode in range(12, 16):
+        stream.place((opcode << 92) | 0x1234)
+    stream.op(fm.CONFIG, z=0, offset=0, layers=32)
+    stream.op(fm.CONFIG, z=65, offset=0, layers=32)
+    stream.op(fm.CONFIG, z=16, offset=0, layers=0)
+    for address in range(4):
+        stream.op(fm.VSTORE, address=address, shift=0)
+
+    # Saturated butterfly, then CLEAR of both sticky bits
+    stream.vload(10, np.full(fm.LANES, 100))
+    stream.vload(11, np.full(fm.LANES, -100))
+    stream.op(fm.RLOAD, address=10, shift=0, ra=0)
+    stream.op(fm.RLOAD, address=11, shift=0, ra=1)
+    stream.op(fm.BUTTERFLY, address=10, shift=0, ra=1, rb=0, step=1)
+    stream.op(fm.CLEAR, clear=3)
+
+    # Normal layers still work
+    stream.layer([4, 5, 6], rng.integers(0, 64, 3), 2, init=1)
+    stream.layer([0, 4, 7], rng.integers(0, 64, 3), 1, init=0)
+    for address in range(8):
+        stream.op(fm.VSTORE, address=address, shift=0)
+    stream.op(fm.CONFIG, z=0, offset=0, layers=32)
+    return stream
+
+
+def small():
+    """Two codewords interleaved for three iterations, for reset and back-pressure runs."""
+    rng = np.random.default_rng(108)
+    code = scheduler.Code(64)
+    codewords = [scheduler.random_codeword(code, 2.0, rng) for _ in range(2)]
+    return scheduler.decode_stream(64, codewords, maximum_iterations=3)
+
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+def write_case(directory, stream):
+    stores, status = fm.run(stream.operations, stream.loads)
+    if stores != [fm.lanes_to_word(word) for word in stream.slot.stores] or status != stream.slot.status:
+        raise AssertionError(f"{directory.name}: model runs disagree")
+    updates = sum(fm.field(word, "opcode") == fm.UPDATE for word in stream.operations)
+    directory.mkdir(parents=True, exist_ok=True)
+    with open(directory / "ops.hex", "w") as handle:
+        handle.writelines(f"{word:024x}\n" for word in stream.operations)
+    with open(directory / "vld.hex", "w") as handle:
+        handle.writelines(f"{word:0128x}\n" for word in stream.loads)
+    with open(directory / "vst.hex", "w") as handle:
+        handle.writelines(f"{word:0128x}\n" for word in stores)
+    with open(directory / "status.hex", "w") as handle:
+        handle.write(f"{status:08x}\n{fm.STATUS_STICKY_MASK:08x}\n")
+    with open(directory / "updates.txt", "w") as handle:
+        handle.write(f"{updates}\n")
+    return len(stream.operations), len(stream.loads), len(stores), status
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the test cases")
+    parser.add_argument("--output", type=pathlib.Path, default=pathlib.Path("tests/cases"))
+    parser.add_argument("cases", nargs="*", default=CASES)
+    arguments = parser.parse_args()
+    bg2.check_table()
+    for name in arguments.cases:
+        operations, loads, stores, status = write_case(arguments.output / name, globals()[name]())
+        print(f"{name:10s} {operations:6d} operations {loads:5d} loads {stores:5d} stores  status {status:08x}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -103,3 +103,24 @@ fixed timing above:
 * Q buffer: at most 18 columns are held; a pop takes the oldest column of
   a closed layer, and pops go every frame while one is available;
 * rstore: issued only when no column is held, so it never meets a pop.
+
+4. Behaviour at the result ports
+================================
+
+``result_flags`` is registered at edge 5 of every frame, together with
+``result_valid``. Bit 0 and bit 1 report the pop of that frame. Bit 1 is
+also set when a butterfly of that frame produced a result outside -128 to
+127 in an enabled lane, and in that frame ``result_valid`` is 0 unless the
+frame also pops. Both butterfly results count, including a result that is
+not kept because ra equals rb or the register does not exist.
+
+``result_data`` is loaded only by a pop or an rstore and holds its value
+while ``result_valid`` is 0. Disabled lanes give 0.
+
+A pop takes ``lane_enable`` from the last update before it, and the offset
+of its messages from the updates of its layer, so a frame that only pops
+needs neither field. Every other kind takes them from its own frame.
+
+The first update of a layer holds its old entry, or 0 when ``msg_read`` is
+0, for the later updates of the layer, which use it whatever their
+``msg_read``. ``init`` acts on each frame.

@@ -1,0 +1,676 @@
+// ============================================================================
+// bearberry_fec_tb.sv : self-checking top-level testbench of the slot
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module bearberry_fec_tb;
+
+    // ------------------------------------------------------------------------
+    // Limits
+    // ------------------------------------------------------------------------
+
+    localparam longint STALL_LIMIT     = 4000;
+    localparam longint CYCLES_PER_WORD = 200;
+    localparam longint CYCLES_SPARE    = 20000;
+    localparam longint IDLE_SETTLE     = 3;
+    localparam int     IDLE_CONFIRM    = 4;
+
+    // Idle is trusted only from the fourth edge after the last accepted
+    // operation, because the status register may still describe the slot
+    // before that operation left the skid buffer.
+    localparam int     READY_RISE_EDGE = 2;
+    localparam int     TURNAROUND_MIN  = 7;
+    localparam int     TURNAROUND_MAX  = 13;
+
+    localparam logic [3:0] OPCODE_CLEAR  = 4'd2;
+    localparam logic [3:0] OPCODE_UPDATE = 4'd3;
+    localparam logic [3:0] OPCODE_VSTORE = 4'd5;
+
+    localparam logic [31:0] STATUS_RESERVED = 32'hFFE0_FFE0;
+
+    // ------------------------------------------------------------------------
+    // Clock, reset and ports
+    // ------------------------------------------------------------------------
+
+    real          period_ns = 1.176;
+    logic         clk       = 1'b0;
+    logic         rst_n     = 1'b0;
+
+    logic         op_valid  = 1'b0;
+    logic [95:0]  op_data   = '0;
+    wire          op_ready;
+    logic         vld_valid = 1'b0;
+    logic [511:0] vld_data  = '0;
+    wire          vld_ready;
+    wire          vst_valid;
+    wire  [511:0] vst_data;
+    logic         vst_ready = 1'b0;
+    wire  [31:0]  status;
+    logic         scan_en   = 1'b0;
+    logic [7:0]   scan_in   = '0;
+    wire  [7:0]   scan_out;
+
+    bearberry_fec dut (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .op_valid  (op_valid),
+        .op_data   (op_data),
+        .op_ready  (op_ready),
+        .vld_valid (vld_valid),
+        .vld_data  (vld_data),
+        .vld_ready (vld_ready),
+        .vst_valid (vst_valid),
+        .vst_data  (vst_data),
+        .vst_ready (vst_ready),
+        .status    (status),
+        .scan_en   (scan_en),
+        .scan_in   (scan_in),
+        .scan_out  (scan_out)
+    );
+
+    initial begin
+        void'($value$plusargs("period_ns=%f", period_ns));
+        forever begin
+            #(period_ns / 2.0) clk = ~clk;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Test case
+    // ------------------------------------------------------------------------
+
+    string        test_name;
+    string        case_name;
+    logic [95:0]  operations [$];
+    logic [511:0] load_words [$];
+    logic [511:0] store_words [$];
+    int           store_operation [$];
+    logic [31:0]  expected_status;
+    logic [31:0]  status_mask;
+    int           expected_updates;
+    int           case_updates;
+    bit           case_has_layers;
+
+    // ------------------------------------------------------------------------
+    // Traffic settings
+    // ------------------------------------------------------------------------
+
+    int           op_gap_percent;
+    int           load_gap_percent;
+    bit           store_pressure;
+    int           store_stall;
+    int unsigned  random_state;
+
+    // ------------------------------------------------------------------------
+    // Run state
+    // ------------------------------------------------------------------------
+
+    // Sampled outputs of the coming edge
+    longint       cycle;
+    logic         seen_op_ready;
+    logic         seen_vld_ready;
+    logic         seen_vst_valid;
+    logic [511:0] seen_vst_data;
+    logic [31:0]  seen_status;
+    logic [31:0]  previous_status;
+
+    // Ports
+    int           op_next;
+    int           load_next;
+    int           store_count;
+    bit           op_taken;
+    bit           load_taken;
+    bit           store_held;
+    logic [511:0] held_word;
+    bit           present_all;
+    int           edges_after_reset;
+
+    // Progress
+    longint       last_progress;
+    longint       cycle_limit;
+    longint       last_op_cycle;
+    int           idle_run;
+    longint       idle_start;
+
+    // Measurement
+    int           updates_accepted;
+    int           stores_accepted;
+    longint       first_update_cycle;
+    int           layers_closed;
+    int           turnaround_seen;
+    longint       accept_cycle [$];
+
+    // ------------------------------------------------------------------------
+    // Failure and random numbers
+    // ------------------------------------------------------------------------
+
+    // The simulator completes the time step after $finish, so the calling
+    // process is parked here and never reaches a later verdict.
+    task automatic fail(input string reason);
+        $display("BENCH FAIL %s: %s (edge %0d, %0.3f ns)", test_name, reason, cycle, $realtime);
+        $finish;
+        forever begin
+            @(posedge clk);
+        end
+    endtask
+
+    function automatic int unsigned next_random();
+        random_state = random_state ^ (random_state << 13);
+        random_state = random_state ^ (random_state >> 17);
+        random_state = random_state ^ (random_state << 5);
+        return random_state;
+    endfunction
+
+    function automatic bit chance(input int percent);
+        return (next_random() % 100) < percent;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Case files
+    // ------------------------------------------------------------------------
+
+    function automatic int open_case_file(input string file_name);
+        int handle;
+        handle = $fopen({"tests/cases/", case_name, "/", file_name}, "r");
+        return handle;
+    endfunction
+
+    task automatic read_vectors(input string file_name, ref logic [511:0] words [$]);
+        int           handle;
+        logic [511:0] word;
+        words.delete();
+        handle = open_case_file(file_name);
+        if (handle == 0) begin
+            fail($sformatf("cannot open tests/cases/%s/%s", case_name, file_name));
+        end
+        while ($fscanf(handle, "%h", word) == 1) begin
+            words.push_back(word);
+        end
+        if (!$feof(handle)) begin
+            fail($sformatf("unreadable word %0d in %s", words.size(), file_name));
+        end
+        $fclose(handle);
+    endtask
+
+    task automatic load_case();
+        int          handle;
+        logic [95:0] operation;
+
+        // Operations
+        operations.delete();
+        handle = open_case_file("ops.hex");
+        if (handle == 0) begin
+            fail($sformatf("cannot open tests/cases/%s/ops.hex", case_name));
+        end
+        while ($fscanf(handle, "%h", operation) == 1) begin
+            operations.push_back(operation);
+        end
+        if (!$feof(handle)) begin
+            fail($sformatf("unreadable operation %0d in ops.hex", operations.size()));
+        end
+        $fclose(handle);
+        if (operations.size() == 0) begin
+            fail("ops.hex holds no operation");
+        end
+
+        // Vector words
+        read_vectors("vld.hex", load_words);
+        read_vectors("vst.hex", store_words);
+
+        // Final status
+        handle = open_case_file("status.hex");
+        if (handle == 0) begin
+            fail($sformatf("cannot open tests/cases/%s/status.hex", case_name));
+        end
+        if ($fscanf(handle, "%h %h", expected_status, status_mask) != 2) begin
+            fail("status.hex needs a value and a mask");
+        end
+        $fclose(handle);
+
+        // Update count
+        handle = open_case_file("updates.txt");
+        if (handle == 0) begin
+            fail($sformatf("cannot open tests/cases/%s/updates.txt", case_name));
+        end
+        if ($fscanf(handle, "%d", expected_updates) != 1) begin
+            fail("updates.txt needs one number");
+        end
+        $fclose(handle);
+
+        // Operation census
+        case_updates = 0;
+        case_has_layers = 1'b0;
+        store_operation.delete();
+        foreach (operations[index]) begin
+            if (operations[index][95:92] == OPCODE_UPDATE) begin
+                case_updates++;
+                case_has_layers = case_has_layers | operations[index][29];
+            end
+            if (operations[index][95:92] == OPCODE_VSTORE) begin
+                store_operation.push_back(index);
+            end
+        end
+
+        // An illegal case may discard updates that the model does not count
+        if (case_updates != expected_updates && (status_mask[2] == 1'b0 || expected_status[2] == 1'b0)) begin
+            fail($sformatf("ops.hex has %0d updates, updates.txt says %0d", case_updates, expected_updates));
+        end
+
+        $display("case %s: %0d operations, %0d updates, %0d load words, %0d store words",
+                 case_name, operations.size(), case_updates, load_words.size(), store_words.size());
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Cycle step
+    // ------------------------------------------------------------------------
+
+    // Every input changes at the falling edge, and outputs are sampled there,
+    // because they are registers and hold their value until the next rising
+    // edge. A transfer at that edge is then known before it happens.
+    task automatic clock_step();
+        @(negedge clk);
+        cycle++;
+        previous_status = seen_status;
+        seen_op_ready   = op_ready;
+        seen_vld_ready  = vld_ready;
+        seen_vst_valid  = vst_valid;
+        seen_vst_data   = vst_data;
+        seen_status     = status;
+
+        // Watchdog
+        if (seen_status != previous_status) begin
+            last_progress = cycle;
+        end
+        if (cycle - last_progress > STALL_LIMIT) begin
+            fail($sformatf("no progress for %0d cycles: %0d of %0d operations, %0d of %0d load words, %0d of %0d store words, status %08h",
+                           STALL_LIMIT, op_next, operations.size(), load_next, load_words.size(),
+                           store_count, store_words.size(), seen_status));
+        end
+        if (cycle > cycle_limit) begin
+            fail($sformatf("run exceeded %0d cycles", cycle_limit));
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Reset
+    // ------------------------------------------------------------------------
+
+    task automatic check_quiet();
+        if (seen_op_ready !== 1'b0) begin
+            fail("op_ready is high while the slot is in reset");
+        end
+        if (seen_vld_ready !== 1'b0) begin
+            fail("vld_ready is high while the slot is in reset");
+        end
+        if (seen_vst_valid !== 1'b0) begin
+            fail("vst_valid is high while the slot is in reset");
+        end
+        if (seen_status !== 32'd0) begin
+            fail($sformatf("status is %08h while the slot is in reset", seen_status));
+        end
+    endtask
+
+    // Edge 0 is the first to sample rst_n low and edge low_edges the first to
+    // sample it high. The internal reset acts at edges 1 to low_edges, so
+    // outputs hold reset values from edge 2 until the edge after low_edges,
+    // which is the first edge after the reset ends. The play starts in the
+    // cycle before it.
+    task automatic apply_reset(input int low_edges);
+        for (int edge_index = 0; edge_index <= low_edges; edge_index++) begin
+            clock_step();
+            if (edge_index == 0) begin
+                rst_n     = 1'b0;
+                op_valid  = 1'b0;
+                vld_valid = 1'b0;
+                vst_ready = 1'b0;
+            end
+            if (edge_index == low_edges) begin
+                rst_n = 1'b1;
+            end
+            if (edge_index >= 2) begin
+                check_quiet();
+            end
+        end
+        edges_after_reset = 0;
+        present_all = 1'b1;
+        last_progress = cycle;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Play
+    // ------------------------------------------------------------------------
+
+    task automatic start_play();
+        op_next            = 0;
+        load_next          = 0;
+        store_count        = 0;
+        op_taken           = 1'b0;
+        load_taken         = 1'b0;
+        store_held         = 1'b0;
+        store_stall        = 0;
+        idle_run           = 0;
+        idle_start         = 0;
+        updates_accepted   = 0;
+        stores_accepted    = 0;
+        first_update_cycle = -1;
+        layers_closed      = 0;
+        last_op_cycle      = cycle;
+        last_progress      = cycle;
+        cycle_limit        = cycle + CYCLES_SPARE +
+                             CYCLES_PER_WORD * longint'(operations.size()) + CYCLES_PER_WORD * longint'(load_words.size() + store_words.size());
+        accept_cycle.delete();
+    endtask
+
+    task automatic account_operation(input int index);
+        logic [95:0] operation;
+        operation = operations[index];
+        accept_cycle.push_back(cycle);
+        last_op_cycle = cycle;
+        if (operation[95:92] == OPCODE_UPDATE) begin
+            updates_accepted++;
+            if (first_update_cycle < 0) begin
+                first_update_cycle = cycle;
+            end
+            if (operation[29]) begin
+                layers_closed++;
+            end
+        end
+        if (operation[95:92] == OPCODE_VSTORE) begin
+            stores_accepted++;
+        end
+        if (operation[95:92] == OPCODE_CLEAR && operation[66]) begin
+            layers_closed = 0;
+        end
+    endtask
+
+    task automatic compare_store();
+        string lanes;
+        int    differing;
+        int    operation;
+        if (seen_vst_data === store_words[store_count]) begin
+            return;
+        end
+        lanes = "";
+        differing = 0;
+        for (int lane = 0; lane < 64; lane++) begin
+            if (seen_vst_data[8*lane +: 8] !== store_words[store_count][8*lane +: 8]) begin
+                if (differing < 8) begin
+                    lanes = {lanes, $sformatf(" lane %0d %02h/%02h", lane,
+                             store_words[store_count][8*lane +: 8], seen_vst_data[8*lane +: 8])};
+                end
+                differing++;
+            end
+        end
+        operation = store_operation[store_count];
+        $display("expected %0128h", store_words[store_count]);
+        $display("got      %0128h", seen_vst_data);
+        fail($sformatf("store word %0d differs in %0d lanes, expected/got:%s; VSTORE %0d in program order is operation %0d, accepted at edge %0d",
+                       store_count, differing, lanes, store_count, operation, accept_cycle[operation]));
+    endtask
+
+    task automatic store_port();
+        logic next_ready;
+
+        // Held word
+        if (store_held) begin
+            if (seen_vst_valid !== 1'b1) begin
+                fail($sformatf("vst_valid fell before store word %0d was taken", store_count));
+            end
+            if (seen_vst_data !== held_word) begin
+                fail($sformatf("vst_data changed while store word %0d waited for vst_ready", store_count));
+            end
+        end
+
+        // Back-pressure
+        next_ready = 1'b1;
+        if (store_pressure && !present_all) begin
+            if (store_stall > 0) begin
+                store_stall--;
+                next_ready = 1'b0;
+            end
+            else if (chance(3)) begin
+                store_stall = 1 + next_random() % 40;
+                next_ready = 1'b0;
+            end
+            else begin
+                next_ready = chance(55);
+            end
+        end
+        vst_ready = next_ready;
+
+        // Transfer
+        store_held = 1'b0;
+        if (seen_vst_valid === 1'b1) begin
+            if (store_count >= store_words.size()) begin
+                fail($sformatf("store word %0d offered beyond the %0d expected", store_count, store_words.size()));
+            end
+            if (store_count >= stores_accepted) begin
+                fail($sformatf("store word %0d offered before its VSTORE was accepted", store_count));
+            end
+            if (vst_ready) begin
+                compare_store();
+                store_count++;
+                last_progress = cycle;
+            end
+            else begin
+                store_held = 1'b1;
+                held_word = seen_vst_data;
+            end
+        end
+    endtask
+
+    task automatic operation_port();
+        if (op_taken) begin
+            op_valid = 1'b0;
+            op_taken = 1'b0;
+        end
+        if (!op_valid && op_next < operations.size() && (present_all || !chance(op_gap_percent))) begin
+            op_valid = 1'b1;
+            op_data  = operations[op_next];
+        end
+        if (op_valid && seen_op_ready === 1'b1) begin
+            op_taken = 1'b1;
+            account_operation(op_next);
+            op_next++;
+            last_progress = cycle;
+        end
+    endtask
+
+    task automatic load_port();
+        if (load_taken) begin
+            vld_valid  = 1'b0;
+            load_taken = 1'b0;
+        end
+        if (!vld_valid && load_next < load_words.size() && (present_all || !chance(load_gap_percent))) begin
+            vld_valid = 1'b1;
+            vld_data  = load_words[load_next];
+        end
+        if (vld_valid && seen_vld_ready === 1'b1) begin
+            load_taken = 1'b1;
+            load_next++;
+            last_progress = cycle;
+        end
+    endtask
+
+    task automatic play_step();
+        int turnaround;
+        clock_step();
+
+        // Ready rise after reset
+        if (edges_after_reset <= READY_RISE_EDGE) begin
+            edges_after_reset++;
+            if (edges_after_reset < READY_RISE_EDGE) begin
+                check_quiet();
+            end
+            if (edges_after_reset == READY_RISE_EDGE && (seen_op_ready !== 1'b1 || seen_vld_ready !== 1'b1)) begin
+                fail($sformatf("op_ready %b and vld_ready %b at edge %0d after reset ended, both must be 1",
+                               seen_op_ready, seen_vld_ready, READY_RISE_EDGE));
+            end
+        end
+
+        // Ports
+        store_port();
+        operation_port();
+        load_port();
+        present_all = 1'b0;
+
+        // Status
+        if ((seen_status & STATUS_RESERVED) != 32'd0) begin
+            fail($sformatf("reserved status bits set in %08h", seen_status));
+        end
+        turnaround = int'(seen_status[20:16]);
+        if (turnaround != 0 && (turnaround < TURNAROUND_MIN || turnaround > TURNAROUND_MAX)) begin
+            fail($sformatf("layer turnaround %0d outside %0d to %0d", turnaround, TURNAROUND_MIN, TURNAROUND_MAX));
+        end
+        if (turnaround > turnaround_seen) begin
+            turnaround_seen = turnaround;
+        end
+
+        // Idle after the last operation
+        if (seen_status[0] === 1'b1 && cycle > last_op_cycle + IDLE_SETTLE) begin
+            if (idle_run == 0) begin
+                idle_start = cycle;
+            end
+            idle_run++;
+        end
+        else begin
+            idle_run = 0;
+        end
+    endtask
+
+    function automatic bit play_finished();
+        return op_next == operations.size() && load_next == load_words.size() &&
+               store_count == store_words.size() && idle_run >= IDLE_CONFIRM;
+    endfunction
+
+    task automatic play_to_end();
+        start_play();
+        while (!play_finished()) begin
+            play_step();
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Final checks
+    // ------------------------------------------------------------------------
+
+    task automatic check_end();
+        logic [31:0] difference;
+        real         rate;
+
+        // Status
+        difference = (seen_status ^ expected_status) & status_mask;
+        if (difference != 32'd0) begin
+            fail($sformatf("final status %08h, expected %08h under mask %08h (bits %08h differ)",
+                           seen_status, expected_status, status_mask, difference));
+        end
+
+        // Turnaround of written-back layers
+        if (layers_closed > 0 && status_mask[20:16] == 5'd0 && status_mask[2] && !expected_status[2] &&
+            seen_status[20:16] == 5'd0) begin
+            fail($sformatf("%0d layers closed but the status shows no turnaround", layers_closed));
+        end
+        if (case_has_layers) begin
+            $display("FIGURE layer_turnaround %0d", turnaround_seen);
+        end
+
+        // Circulant rate
+        if (test_name == "workload") begin
+            if (updates_accepted == 0 || idle_start <= first_update_cycle) begin
+                fail("no updates to measure the circulant rate on");
+            end
+            rate = real'(updates_accepted) / real'(idle_start - first_update_cycle);
+            $display("updates %0d from edge %0d to idle at edge %0d", updates_accepted, first_update_cycle, idle_start);
+            $display("FIGURE circulant_rate %0.4f", rate);
+        end
+
+        $display("status %08h after %0d cycles", seen_status, cycle);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Runs
+    // ------------------------------------------------------------------------
+
+    task automatic run_reset_test();
+        int reset_after;
+        int extra_edges;
+
+        // Partial play with back-pressure, so that store words are held
+        store_pressure = 1'b1;
+        start_play();
+        reset_after = operations.size() / 4 + int'(next_random() % (operations.size() / 2 + 1));
+        extra_edges = int'(next_random() % 6);
+        while (op_next < reset_after || extra_edges > 0) begin
+            if (op_next >= reset_after) begin
+                extra_edges--;
+            end
+            play_step();
+            if (play_finished()) begin
+                fail("case ended before the reset point");
+            end
+        end
+        $display("reset after %0d of %0d operations, %0d store words taken", op_next, operations.size(), store_count);
+
+        // Reset in mid-traffic, then the whole case from its start
+        apply_reset(3 + int'(next_random() % 4));
+        store_pressure = 1'b0;
+        play_to_end();
+    endtask
+
+    initial begin
+        int seed;
+
+        // Settings
+        if (!$value$plusargs("test=%s", test_name)) begin
+            test_name = "workload";
+        end
+        seed = 1;
+        void'($value$plusargs("seed=%d", seed));
+        random_state     = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+        op_gap_percent   = 0;
+        load_gap_percent = 0;
+        store_pressure   = 1'b0;
+        case_name        = test_name;
+        case (test_name)
+            "workload", "degree10", "rails", "turbo", "zsweep", "hazards", "illegal", "small": begin
+            end
+            "reset": begin
+                case_name = "small";
+            end
+            "backpressure": begin
+                case_name        = "hazards";
+                op_gap_percent   = 20;
+                load_gap_percent = 40;
+                store_pressure   = 1'b1;
+            end
+            default: begin
+                fail({"unknown test ", test_name});
+            end
+        endcase
+        void'($value$plusargs("case=%s", case_name));
+        $display("test %s on case %s, seed %0d, period %0.3f ns", test_name, case_name, seed, period_ns);
+        load_case();
+
+        // Reset at the start
+        cycle           = 0;
+        cycle_limit     = CYCLES_SPARE;
+        last_progress   = 0;
+        seen_status     = '0;
+        turnaround_seen = 0;
+        apply_reset(5);
+
+        // Traffic
+        if (test_name == "reset") begin
+            run_reset_test();
+        end
+        else begin
+            play_to_end();
+        end
+
+        check_end();
+        $display("BENCH PASS");
+        $finish;
+    end
+
+endmodule

@@ -309,7 +309,7 @@ A layer is open from its first UPDATE until its last. These operations
 are discarded, with the sequence error set, because they would wait for a
 write-back that cannot start before the layer closes:
 
-* CONFIG or RSTORE inside an open layer;
+* CONFIG, CLEAR or RSTORE inside an open layer;
 * any operation that would wait on an address or entry made pending by the
   open layer, including a second UPDATE of one address in the layer;
 * UPDATE with ``first`` set inside an open layer, and UPDATE with ``first``
@@ -325,6 +325,9 @@ The last UPDATE of a layer waits while three earlier layers still wait for
 write-back, and while its first write-back would be written more than 13
 cycles after its read. Any UPDATE waits while 18 columns are held in the
 lanes. RSTORE waits until write-back has drained.
+
+A discarded operation leaves decode at once and waits on none of the
+conditions above. This also holds for a CONFIG packet with an invalid field.
 
 5.5 Summary of collisions
 -------------------------
@@ -364,7 +367,9 @@ Bits     Name                 Meaning
 =======  ===================  ==============================================
 
 CLEAR clears saturation (clear bit 0), sequence_error (bit 1) and
-turnaround (bit 2). An UPDATE with ``first`` and ``init`` set clears the
+turnaround (bit 2). Like CONFIG, it waits until every earlier operation has
+finished, so it clears what those operations recorded, and it is discarded
+inside an open layer. An UPDATE with ``first`` and ``init`` set clears the
 done flag and the clean-layer count of its codeword. This clear takes effect
 in write-back order, when its layer is written back and before that layer is
 counted, so layers of the previous codeword that are still waiting for
@@ -398,3 +403,12 @@ write-back of a column (earliest)  7
 A column's write-back is written 7 cycles after the read edge of the
 layer's last column when no earlier column waits, and one cycle later for
 each column that does.
+
+
+The reset edges are as follows. Let edge A be the first edge at which
+``rst_n`` is sampled low, and edge B the first at which it is sampled high
+again. ``op_ready``, ``vld_ready`` and ``vst_valid`` are 0 from edge A, one
+edge before the internal reset first acts, so no transfer falls on an edge
+at which the slot is cleared. ``status`` is 0 from edge A + 1. ``op_ready``
+and ``vld_ready`` are 1 again from edge B + 1, so the first transfer takes
+place at edge B + 2.

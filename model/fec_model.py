@@ -111,7 +111,7 @@ def discarded(word, layer):
         return bool(first) or address in layer.addresses or column in layer.columns
     if layer is None:
         return False
-    if opcode == RSTORE:
+    if opcode in (RSTORE, CLEAR):
         return True
     if opcode in (VLOAD, VSTORE, BUTTERFLY, RLOAD) and address in layer.addresses:
         return True

@@ -16,6 +16,14 @@ CASES = ("workload", "degree10", "rails", "turbo", "zsweep", "hazards", "illegal
 
 
 class Builder(scheduler.Stream):
+    def __init__(self):
+        super().__init__()
+        self.checkpoints = []
+
+    def check_status(self):
+        """Status check once every operation so far has finished."""
+        self.checkpoints.append((len(self.operations), self.slot.status))
+
     def op(self, opcode, **fields):
         self.place(fm.encode(opcode, **{name: int(value) for name, value in fields.items()}))
 
@@ -204,7 +212,93 @@ def turbo():
         for ra, rb in pairings[step % 3]:
             stream.op(fm.BUTTERFLY, address=step, shift=0, ra=ra, rb=rb, step=0)
     store_registers(stream, 80)
+
+    lane_saturation(stream, rng)
+    full_range_butterflies(stream, rng, 64)
     return stream
+
+
+def saturating_words(rng, second):
+    """Words a, b and g whose butterfly saturates one result in lane 0 alone."""
+    while True:
+        a, b, g = rng.integers(-128, 128, 3)
+        first = fm.maxstar(a + g, b - g) - a
+        other = fm.maxstar(a - g, b + g) - a
+        if second:
+            first, other = other, first
+        if first > 127 and -128 <= other <= 127:
+            break
+    words = rng.integers(-40, 41, (3, fm.LANES))
+    words[:, 0] = (a, b, g)
+    return words
+
+
+def lane_saturation(stream, rng):
+    """One saturating butterfly per lane, with the status checked before and after."""
+    bases = (112, 115)
+    for second, base in enumerate(bases):
+        for offset, word in enumerate(saturating_words(rng, second)):
+            stream.vload(base + offset, word)
+    stream.op(fm.CLEAR, clear=1)
+
+    # Lane 0 of each word rotates to the lane under test
+    for lane in range(fm.LANES):
+        base = bases[lane % 2]
+        shift = (fm.LANES - lane) % fm.LANES
+        stream.op(fm.RLOAD, address=base, shift=shift, ra=0)
+        stream.op(fm.RLOAD, address=base + 1, shift=shift, ra=1)
+        stream.check_status()
+        stream.op(fm.BUTTERFLY, address=base + 2, shift=shift, ra=0, rb=1, step=1)
+        stream.check_status()
+        stream.op(fm.CLEAR, clear=1)
+
+
+def butterfly_lanes(rng, a):
+    """Register b and metric g against register a, mostly with close first or second candidates."""
+    b = rng.integers(-128, 128, fm.LANES)
+    g = rng.integers(-128, 128, fm.LANES)
+    mode = rng.integers(0, 5, fm.LANES)
+
+    # Candidates a + g and b - g, or a - g and b + g, at most 6 apart
+    for lane in np.flatnonzero(mode):
+        sign = 1 if mode[lane] <= 2 else -1
+        while True:
+            g[lane] = rng.integers(-64, 64)
+            b[lane] = a[lane] + sign * 2 * g[lane] + rng.integers(-6, 7)
+            if -128 <= b[lane] <= 127:
+                break
+    return b, g
+
+
+def full_range_butterflies(stream, rng, rounds):
+    """Registers, metrics and normalization over the full range, saturating both ways."""
+    for _ in range(rounds):
+        order = rng.permutation(8)
+        pairs = [(order[2 * index], order[2 * index + 1]) for index in range(4)]
+        registers = rng.integers(-128, 128, (8, fm.LANES))
+        metrics = []
+
+        # The first register a becomes the normalization, near the top rail in half of the lanes
+        rail = rng.integers(0, 4, fm.LANES)
+        normalization = registers[pairs[0][0]]
+        normalization[rail >= 2] = rng.integers(96, 128, np.count_nonzero(rail >= 2))
+        normalization[rail == 1] = rng.integers(-128, -96, np.count_nonzero(rail == 1))
+        for ra, rb in pairs:
+            registers[rb], metric = butterfly_lanes(rng, registers[ra])
+            metrics.append(metric)
+
+        # Loads through random shifts
+        for register in range(8):
+            shift = rng.integers(0, 64)
+            stream.vload(88 + register, np.roll(registers[register], shift))
+            stream.op(fm.RLOAD, address=88 + register, shift=shift, ra=register)
+        for index, (ra, rb) in enumerate(pairs):
+            shift = rng.integers(0, 64)
+            stream.vload(96 + index, np.roll(metrics[index], shift))
+            stream.op(fm.BUTTERFLY, address=96 + index, shift=shift, ra=ra, rb=rb, step=index == 0)
+        store_registers(stream, 104)
+    if not stream.slot.saturation:
+        raise AssertionError("full-range butterflies did not saturate")
 
 
 def zsweep():
@@ -275,6 +369,23 @@ def hazards():
     stream.op(fm.CONFIG, z=64, offset=1, layers=32)
     for address in range(8):
         stream.op(fm.VSTORE, address=address, shift=0)
+
+    # Operations without an address field, whose zero address is in the open layer
+    for register in range(4):
+        stream.op(fm.RLOAD, address=register + 1, shift=rng.integers(0, 64), ra=register)
+    stream.op(fm.MSTORE, entry=8, group=0)
+    stream.op(fm.UPDATE, address=0, shift=rng.integers(0, 64), entry=9, column=0, first=1, init=1)
+    stream.op(fm.NOP)
+    stream.op(fm.MLOAD, entry=8, group=1)
+    stream.op(fm.MSTORE, entry=10, group=1)
+    stream.op(fm.MSTORE, entry=9, group=0)
+    stream.op(fm.UPDATE, address=5, shift=rng.integers(0, 64), column=1, last=1)
+    stream.op(fm.MLOAD, entry=10, group=0)
+    store_registers(stream, 24)
+    stream.op(fm.MLOAD, entry=9, group=0)
+    store_registers(stream, 24, range(4))
+    for address in (0, 5):
+        stream.op(fm.VSTORE, address=address, shift=0)
     return stream
 
 
@@ -340,10 +451,28 @@ def small():
 # Files
 # ----------------------------------------------------------------------------
 
+def statuses_after(operations, loads, counts):
+    """Model status after the first count operations, for each count."""
+    slot = fm.Slot()
+    slot.loads = [fm.word_to_lanes(word) for word in loads]
+    statuses = []
+    done = 0
+    for count in counts:
+        for word in operations[done:count]:
+            slot.execute(word)
+        done = count
+        statuses.append(slot.status)
+    return statuses
+
+
 def write_case(directory, stream):
     stores, status = fm.run(stream.operations, stream.loads)
     if stores != [fm.lanes_to_word(word) for word in stream.slot.stores] or status != stream.slot.status:
         raise AssertionError(f"{directory.name}: model runs disagree")
+    checkpoints = getattr(stream, "checkpoints", [])
+    counts = [count for count, _ in checkpoints]
+    if statuses_after(stream.operations, stream.loads, counts) != [value for _, value in checkpoints]:
+        raise AssertionError(f"{directory.name}: model runs disagree at a status check")
     updates = sum(fm.field(word, "opcode") == fm.UPDATE for word in stream.operations)
     directory.mkdir(parents=True, exist_ok=True)
     with open(directory / "ops.hex", "w") as handle:
@@ -354,6 +483,8 @@ def write_case(directory, stream):
         handle.writelines(f"{word:0128x}\n" for word in stores)
     with open(directory / "status.hex", "w") as handle:
         handle.write(f"{status:08x}\n{fm.STATUS_STICKY_MASK:08x}\n")
+    with open(directory / "checks.txt", "w") as handle:
+        handle.writelines(f"{count} {value:08x} {fm.STATUS_STICKY_MASK:08x}\n" for count, value in checkpoints)
     with open(directory / "updates.txt", "w") as handle:
         handle.write(f"{updates}\n")
     return len(stream.operations), len(stream.loads), len(stores), status

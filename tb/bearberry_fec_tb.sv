@@ -91,6 +91,9 @@ module bearberry_fec_tb;
     int           expected_updates;
     int           case_updates;
     bit           case_has_layers;
+    int           check_count [$];
+    logic [31:0]  check_status [$];
+    logic [31:0]  check_mask [$];
 
     // ------------------------------------------------------------------------
     // Traffic settings
@@ -117,6 +120,7 @@ module bearberry_fec_tb;
 
     // Ports
     int           op_next;
+    int           check_next;
     int           load_next;
     int           store_count;
     bit           op_taken;
@@ -193,6 +197,38 @@ module bearberry_fec_tb;
         $fclose(handle);
     endtask
 
+    // Each line gives a number of operations, then the status expected
+    // once they have all finished and the mask of the bits that must match.
+    task automatic read_checks();
+        int          handle;
+        int          count;
+        logic [31:0] value;
+        logic [31:0] mask;
+        check_count.delete();
+        check_status.delete();
+        check_mask.delete();
+        handle = open_case_file("checks.txt");
+        if (handle == 0) begin
+            fail($sformatf("cannot open tests/cases/%s/checks.txt", case_name));
+        end
+        while ($fscanf(handle, "%d %h %h", count, value, mask) == 3) begin
+            if (count < 1 || count > operations.size()) begin
+                fail($sformatf("status check %0d after %0d operations, outside 1 to %0d",
+                               check_count.size(), count, operations.size()));
+            end
+            if (check_count.size() > 0 && count < check_count[$]) begin
+                fail($sformatf("status check %0d is out of order", check_count.size()));
+            end
+            check_count.push_back(count);
+            check_status.push_back(value);
+            check_mask.push_back(mask);
+        end
+        if (!$feof(handle)) begin
+            fail($sformatf("unreadable status check %0d in checks.txt", check_count.size()));
+        end
+        $fclose(handle);
+    endtask
+
     task automatic load_case();
         int          handle;
         logic [95:0] operation;
@@ -237,6 +273,9 @@ module bearberry_fec_tb;
             fail("updates.txt needs one number");
         end
         $fclose(handle);
+
+        // Status checks within the case
+        read_checks();
 
         // Operation census
         case_updates = 0;
@@ -343,6 +382,7 @@ module bearberry_fec_tb;
 
     task automatic start_play();
         op_next            = 0;
+        check_next         = 0;
         load_next          = 0;
         store_count        = 0;
         op_taken           = 1'b0;
@@ -460,12 +500,16 @@ module bearberry_fec_tb;
         end
     endtask
 
+    function automatic bit check_due();
+        return check_next < check_count.size() && check_count[check_next] == op_next;
+    endfunction
+
     task automatic operation_port();
         if (op_taken) begin
             op_valid = 1'b0;
             op_taken = 1'b0;
         end
-        if (!op_valid && op_next < operations.size() && (present_all || !chance(op_gap_percent))) begin
+        if (!op_valid && op_next < operations.size() && !check_due() && (present_all || !chance(op_gap_percent))) begin
             op_valid = 1'b1;
             op_data  = operations[op_next];
         end
@@ -494,7 +538,8 @@ module bearberry_fec_tb;
     endtask
 
     task automatic play_step();
-        int turnaround;
+        int          turnaround;
+        logic [31:0] difference;
         clock_step();
 
         // Ready rise after reset
@@ -537,10 +582,22 @@ module bearberry_fec_tb;
         else begin
             idle_run = 0;
         end
+
+        // Status check once the operations before it have finished
+        if (check_due() && !op_valid && idle_run >= IDLE_CONFIRM) begin
+            difference = (seen_status ^ check_status[check_next]) & check_mask[check_next];
+            if (difference != 32'd0) begin
+                fail($sformatf("status %08h after operation %0d, expected %08h under mask %08h (bits %08h differ)",
+                               seen_status, check_count[check_next] - 1, check_status[check_next],
+                               check_mask[check_next], difference));
+            end
+            check_next++;
+            last_progress = cycle;
+        end
     endtask
 
     function automatic bit play_finished();
-        return op_next == operations.size() && load_next == load_words.size() &&
+        return op_next == operations.size() && check_next == check_count.size() && load_next == load_words.size() &&
                store_count == store_words.size() && idle_run >= IDLE_CONFIRM;
     endfunction
 

@@ -25,13 +25,16 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=reset", "+test=degree10", "+test=rails", "+test=turbo",
+                 "+test=backpressure +seed=1", "+test=backpressure +seed=2 +case=small", "+test=zsweep",
+                 "+test=hazards", "+test=illegal", "+test=backpressure +seed=3 +case=zsweep",
+                 "+test=reset +seed=3 +case=turbo"]
   },
   "spec": "doc/interface.rst",
   "model": "model/fec_model.py",
-  "macros": ["fakeram7_64x256"],
+  "macros": ["fakeram7_64x256", "fec_partition"],
   "platform": "asap7",
-  "flow": {"config": "flow/bearberry_fec.mk", "sdc": ["constraints/bearberry_fec.func.sdc"]},
+  "flow": {"config": "mk/flow_top.mk", "sdc": ["constraints/bearberry_fec.func.sdc"]},
   "goal": {"figure": "bench_circulant_rate", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,0 +1,69 @@
+# ============================================================================
+# flow.mk : fec_partition synthesis, floorplan and placement
+# ============================================================================
+
+PARTITION_BUILD  := $(BUILD)/partition_flow
+PARTITION_DESIGN := designs/fec_partition.json
+PARTITION_RTL    ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(PARTITION_DESIGN)"))["files"]))')
+KIT_LIB_DIR      ?= $(PARTITION_BUILD)/lib
+OPENROAD         ?= openroad
+YOSYS            ?= yosys
+
+export PARTITION_BUILD PARTITION_RTL KIT_LIB_DIR FLOW_HOME
+
+PARTITION_SDC    := constraints/fec_partition.func.sdc constraints/fec_partition.shift.sdc
+PARTITION_COMMON := flow/common/kit.tcl flow/partition/settings.tcl
+
+.PHONY: partition-synth partition-scan partition-floorplan partition-pdn partition-global \
+        partition-place partition-early partition-check
+
+partition-synth:     $(PARTITION_BUILD)/synth.v
+partition-scan:      $(PARTITION_BUILD)/scan.odb
+partition-floorplan: $(PARTITION_BUILD)/floorplan.odb
+partition-pdn:       $(PARTITION_BUILD)/pdn.odb
+partition-global:    $(PARTITION_BUILD)/global.odb
+partition-place:     $(PARTITION_BUILD)/placed.odb
+
+# Gunzipped Liberty, run-time copies of the kit's
+$(KIT_LIB_DIR)/.unpacked:
+	mkdir -p $(KIT_LIB_DIR)
+	for file in $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_[SFT][SFT]_nldm_*.lib.gz; do \
+	    gunzip -c $$file > $(KIT_LIB_DIR)/$$(basename $$file .gz); \
+	done
+	touch $@
+
+# One stage: a log with its run time, and the checkpoint only on success
+define run_stage
+	mkdir -p $(PARTITION_BUILD)/logs $(PARTITION_BUILD)/reports
+	set -o pipefail; start=$$(date +%s); \
+	$(1) 2>&1 | tee $(PARTITION_BUILD)/logs/$(2).log; status=$$?; \
+	echo "stage $(2): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(PARTITION_BUILD)/logs/$(2).log; \
+	exit $$status
+endef
+
+$(PARTITION_BUILD)/synth.v: flow/partition/synth.tcl flow/common/kit.tcl $(PARTITION_RTL) $(KIT_LIB_DIR)/.unpacked
+	$(call run_stage,$(YOSYS) -c flow/partition/synth.tcl,synth)
+
+$(PARTITION_BUILD)/scan.odb: flow/partition/scan.tcl $(PARTITION_COMMON) $(PARTITION_BUILD)/synth.v
+	$(call run_stage,$(OPENROAD) -no_init -exit flow/partition/scan.tcl,scan)
+
+$(PARTITION_BUILD)/floorplan.odb: flow/partition/floorplan.tcl $(PARTITION_COMMON) $(PARTITION_SDC) $(PARTITION_BUILD)/scan.odb
+	$(call run_stage,$(OPENROAD) -no_init -exit flow/partition/floorplan.tcl,floorplan)
+
+$(PARTITION_BUILD)/pdn.odb: flow/partition/pdn.tcl $(PARTITION_COMMON) $(PARTITION_BUILD)/floorplan.odb
+	$(call run_stage,$(OPENROAD) -no_init -exit flow/partition/pdn.tcl,pdn)
+
+$(PARTITION_BUILD)/global.odb: flow/partition/global_place.tcl $(PARTITION_COMMON) $(PARTITION_SDC) $(PARTITION_BUILD)/pdn.odb
+	$(call run_stage,$(OPENROAD) -no_init -exit flow/partition/global_place.tcl,global_place)
+
+$(PARTITION_BUILD)/placed.odb: flow/partition/place.tcl $(PARTITION_COMMON) $(PARTITION_SDC) $(PARTITION_BUILD)/global.odb
+	$(call run_stage,$(OPENROAD) -no_init -exit flow/partition/place.tcl,place)
+
+# Floorplan and scan targets held against the placed design
+partition-check: $(PARTITION_BUILD)/placed.odb
+	$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# Constraints and taps of the placed design
+partition-early: $(PARTITION_BUILD)/placed.odb
+	signoff run signoff/fec_partition.toml --early $(PARTITION_BUILD)/placed.odb \
+	    --out $(BUILD)/signoff_partition_early

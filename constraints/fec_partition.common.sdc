@@ -28,8 +28,11 @@ set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
 
 # Drive and load
-# The top's boundary registers sit within 15 um of the pins
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The top's boundary registers sit within 15 um of the pins. The timing views are written without
+# the driving cell, which write_timing_model would otherwise add to every arc.
+if {![info exists ::views_session]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Port budgets

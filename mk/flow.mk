@@ -67,3 +67,12 @@ partition-check: $(PARTITION_BUILD)/placed.odb
 partition-early: $(PARTITION_BUILD)/placed.odb
 	signoff run signoff/fec_partition.toml --early $(PARTITION_BUILD)/placed.odb \
 	    --out $(BUILD)/signoff_partition_early
+
+# Abstract and timing views, one corner per session
+partition-views: $(PARTITION_BUILD)/fec_partition.lef $(PARTITION_BUILD)/fec_partition_fast.lib
+
+$(PARTITION_BUILD)/fec_partition.lef $(PARTITION_BUILD)/fec_partition_slow.lib &: flow/partition/views.tcl $(PARTITION_COMMON) $(PARTITION_SDC) constraints/fec_partition.common.sdc $(PARTITION_BUILD)/placed.odb
+	$(call run_stage,VIEW_CORNER=slow $(OPENROAD) -no_init -exit flow/partition/views.tcl,views_slow)
+
+$(PARTITION_BUILD)/fec_partition_fast.lib: flow/partition/views.tcl $(PARTITION_COMMON) $(PARTITION_SDC) constraints/fec_partition.common.sdc $(PARTITION_BUILD)/placed.odb
+	$(call run_stage,VIEW_CORNER=fast $(OPENROAD) -no_init -exit flow/partition/views.tcl,views_fast)

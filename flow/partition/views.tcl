@@ -1,0 +1,100 @@
+# ============================================================================
+# views.tcl : abstract and timing view of the placed partition
+# ============================================================================
+
+# One corner per session (VIEW_CORNER), since a session with several corners
+# gives the fast view the slow clock-to-output.
+source flow/common/kit.tcl
+source flow/partition/settings.tcl
+set_thread_count 4
+
+set corner $::env(VIEW_CORNER)
+set source_db $build_dir/placed.odb
+read_db $source_db
+
+# Liberty of this corner alone
+source $kit_dir/liberty_suppressions.tcl
+foreach file [kit_liberty $corner] {
+    read_liberty $file
+}
+read_liberty $kit_sram_lib
+
+# Constraints without the driving cell
+set ::views_session 1
+read_sdc_strict $func_sdc
+set_kit_routing $min_routing_layer $max_routing_layer $min_clock_layer
+estimate_parasitics -placement
+
+write_timing_model -library_name fec_partition_$corner $build_dir/fec_partition_$corner.lib
+
+if {$corner ne "slow"} {
+    exit
+}
+
+# Abstract: every layer to M6 blocked, except the M6 stripes kept for the top
+set raw_lef $build_dir/fec_partition.raw.lef
+write_abstract_lef -bloat_occupied_layers $raw_lef
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {double([$die xMax]) / $dbu}]
+set height [expr {double([$die yMax]) / $dbu}]
+set stripes {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne $top_reserve_layer} continue
+    lappend stripes [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+set stripes [lsort -real -index 0 $stripes]
+if {[llength $stripes] == 0} {
+    error "no $top_reserve_layer stripes kept for the top in $source_db"
+}
+
+# M6 obstruction rewritten as the spans between the stripes
+set m6_rects {}
+set low 0.0
+foreach stripe $stripes {
+    lassign $stripe stripe_low stripe_high
+    if {$stripe_low > $low} {
+        lappend m6_rects [format "      RECT 0.000 %.3f %.3f %.3f ;" $low $width $stripe_low]
+    }
+    set low $stripe_high
+}
+if {$low < $height} {
+    lappend m6_rects [format "      RECT 0.000 %.3f %.3f %.3f ;" $low $width $height]
+}
+
+set input [open $raw_lef]
+set lines [split [read $input] "\n"]
+close $input
+set output [open $build_dir/fec_partition.lef w]
+set in_obs 0
+set skip 0
+set replaced 0
+foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+        set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+        set in_obs 0
+        set skip 0
+    }
+    if {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+        if {$layer eq $top_reserve_layer} {
+            puts $output $line
+            puts $output [join $m6_rects "\n"]
+            set skip 1
+            set replaced 1
+            continue
+        }
+        set skip 0
+    }
+    if {!$skip} {
+        puts $output $line
+    }
+}
+close $output
+if {!$replaced} {
+    error "abstract has no $top_reserve_layer obstruction to open for the top"
+}
+puts "abstract: [llength $stripes] $top_reserve_layer stripes kept for the top"

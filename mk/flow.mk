@@ -76,3 +76,15 @@ $(PARTITION_BUILD)/fec_partition.lef $(PARTITION_BUILD)/fec_partition_slow.lib &
 
 $(PARTITION_BUILD)/fec_partition_fast.lib: flow/partition/views.tcl $(PARTITION_COMMON) $(PARTITION_SDC) constraints/fec_partition.common.sdc $(PARTITION_BUILD)/placed.odb
 	$(call run_stage,VIEW_CORNER=fast $(OPENROAD) -no_init -exit flow/partition/views.tcl,views_fast)
+
+# The same check given wrong settings must fail, and name both faults
+partition-check-fault: $(PARTITION_BUILD)/placed.odb
+	! CHECK_SETTINGS=tests/faults/check_floorplan_settings.tcl $(OPENROAD) -no_init -exit \
+	    scripts/check_floorplan.tcl > $(PARTITION_BUILD)/logs/check_fault.log 2>&1
+	grep -q "FAIL routing reaches M7" $(PARTITION_BUILD)/logs/check_fault.log
+	grep -q "settings say R0" $(PARTITION_BUILD)/logs/check_fault.log
+	@echo "check_floorplan fails on the wrong settings, as it must"
+
+# Pictures of the placed partition, drawn offscreen
+partition-images: $(PARTITION_BUILD)/placed.odb
+	$(call run_stage,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/partition/images.tcl,images)

@@ -1,0 +1,93 @@
+# Bearberry-FEC
+
+Bearberry-FEC is the forward-error-correction slot of a baseband DSP core: a
+64-lane, fixed-latency pipeline that executes 96-bit decoded operations for
+layered offset min-sum decoding of NR LDPC base graph 2 (lifting sizes up to
+64) and for the max-star steps of an LTE turbo decoder. It is built in ASAP7
+for 850 MHz at the slow corner, as the top level `bearberry_fec` with four
+copies of one hardened partition `fec_partition` (16 lanes, two 64x256
+SRAMs each) and four LLR SRAMs at the top.
+
+![fec_partition placed](runs/images/partition_placement.png)
+
+*`fec_partition` after placement (run partition_trial_4): the two message
+SRAMs in the north corners, the 16 lane slices between them, pins on the
+south edge.*
+
+## Status
+
+The design is **not signed off**. The RTL, the reference model and the
+testbench are complete, and both levels have been taken through placement
+at 850 MHz. Clock trees, routing, GDS and the full `signoff` runs are not
+done yet, so every timing figure below is a placement estimate with ideal
+clocks, and every figure that rests on the typical-only SRAM model is an
+estimate. The figures come from commit `ca610f8` (RTL and bench) and the
+runs named in the table; `runs/runs.csv` lists every run.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sustained circulant rate (bench) | at least 0.70 | 0.8072 | `signoff --only bench`, top |
+| Worst layer turnaround, every run (bench) | at most 13 cycles | 13 | `signoff --only bench`, top |
+| Circulant rate, schedule simulation | at least 0.70 | 0.818 | `runs/schedule_sim.rst` |
+| Bench runs passing | 12 of 12 | 12 of 12 | `signoff --only bench`, both levels |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 30 of 30 / 18 of 20 | `signoff --only mutants`, top |
+| Line and branch coverage | 90% | passed | `signoff --only coverage`, top |
+| Partition cells at first synthesis | estimate 20,000 | 45,277 | partition_trial_4 |
+| Top cells at first synthesis | estimate 17,000 | 23,884 | top_synthesis_1 |
+| Partition utilization after global placement | 52% | 52.5% | partition_trial_4 |
+| Partition setup WNS after placement (SS) | at least -59 ps | +42.0 ps | partition_trial_4 |
+| SLVT share, partition | at most 32% | 20.4% | partition_trial_4 |
+| Top setup WNS after placement (SS) | at least -59 ps | see below | top trial |
+| Top global-route overflow | 0 | see below | top trial |
+| Insertion, skew, hold buffers, IR drop | spec section 6 | not run | |
+| Flat setup and hold, both levels | no violation | not run | |
+
+The cell counts are 2.3 and 1.4 times the specification's estimates. The
+planned sizes were corrected to the measured counts, and the partition
+outline was derived again from the measured area; nothing was padded or
+removed to meet an estimate.
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | Verilog RTL, one module per file |
+| `tb/` | self-checking testbench and simulation models of the SRAM and clock-gate cells |
+| `model/` | reference model, base graph 2 tables, scheduler, schedule simulation, case generator |
+| `tests/cases/` | test inputs written by the model (`make cases`) |
+| `constraints/` | SDC by level and mode (func, shift) |
+| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `signoff/` | sign-off configurations and the specification's limits |
+| `doc/` | specification, interface, partition interface, design review |
+| `runs/` | run table, run records and pictures |
+
+## Tools
+
+The project needs the machine's `signoff` command (the sign-off), Yosys with
+`read_slang`, OpenROAD, Verilator 5, Icarus Verilog, Python 3 with NumPy,
+and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Only
+`SIGNOFF PASS` from `signoff` counts as signed off.
+
+## Use
+
+The test command, which CI runs, is:
+
+    make ci
+
+It runs `signoff` on lock, design, bench, coverage and mutants at the top and
+on lock, design and bench for the partition, the partition flow through
+placement with its floorplan check, `signoff --early` on both levels, the
+regeneration of the cases, and the four-state reset simulation. Other
+targets:
+
+| Target | Does |
+|---|---|
+| `make bench` | build the testbench in Verilator and run all 12 runs |
+| `make cases` | regenerate `tests/cases` from the reference model |
+| `make schedule-sim` | run the schedule simulation on the cases |
+| `make partition-place` | synthesize, scan, floorplan, grid and place `fec_partition` |
+| `make partition-views` | abstract LEF and one Liberty view per corner of the placed partition |
+| `make top-place`, `make top-groute` | the same for `bearberry_fec` with the partition's views |
+| `make reset-xcheck` | four-state reset simulation (Icarus) |
+
+Make `build/` a link to a scratch folder before a long run.

@@ -48,8 +48,9 @@ DR-10  minor     M6 is horizontal                       far buses on M7, M6 thir
 DR-11  minor     8 states could not be updated in       two-result butterfly              ``turbo``
                  place by one-result operations
 DR-12  minor     turnaround goal read one run only      goal taken over every run         every LDPC run prints its figure
-DR-13  minor     cell limits at twice the estimate      none: the limit is a ceiling;     cell counts in the README
-                                                        the count is held to the estimate
+DR-13  minor     cell limits at twice the estimate      none: the limit is a ceiling;     cell counts in the README and the
+                                                        the planned sizes were corrected  synthesis run records
+                                                        to the measured counts
 DR-14  minor     CONFIG could overtake updates          CONFIG waits until the slot has   ``zsweep``
                                                         drained
 DR-15  minor     vector load overwritten by a pending   address scoreboard holds vector   ``hazards``
@@ -69,8 +70,8 @@ and the design.
 Item   Severity  Failing case                           Fix                              Covered by
 =====  ========  =====================================  ===============================  ==================================
 R2-1   serious   a posterior saturated at 127 minus a   message magnitudes clipped to 31  ``rails``; frame error rate
-                 full-size old message (100) moved a    after the offset, when applied    against a floating-point decoder
-                 correct bit to -73 in the next layer   and when stored                   in ``runs/``
+                 full-size old message (100) moved a    after the offset wherever a       against a floating-point decoder
+                 correct bit to -73 in the next layer   message is formed                 in ``runs/``
 R2-2   serious   turbo state metrics clipped at 127     normalization register latched    ``turbo``
                  and lost their differences after a     at the first butterfly of each
                  few steps                              step and subtracted before

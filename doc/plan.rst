@@ -38,32 +38,53 @@ writes them back unshifted. Vector loads enter their own skid buffer and are
 written to the bank of their address. Vector stores are read through the
 shifter into a three-entry skid and the store port register.
 
-The units and their planned sizes are listed below. The counts are estimates
-until the first synthesis. They add up to 22,000 cells for a partition and
-18,800 for the top, against the specification's estimates of 20,000 and
-17,000 on which the floorplan is sized. At 22,000 cells the partition
-outline of section 2 runs at 57%.
+The units are listed in the following table.
 
-=========================  =========  ==========================================================  ======
-Unit                       Level      Function                                                    Cells
-=========================  =========  ==========================================================  ======
-``fec_intake``             top        op skid, decode, config packets, scoreboards, slot checks   2,000
-``fec_llr_memory``         top        two banks of two ``fec_sram_64x256``, bank muxes, skids     5,500
-``fec_cyclic_shifter``     top        two 64-lane log rotators, select on i + s < Z, Z mask       8,000
-``fec_syndrome_check``     top        parity of lanes below Z, two codewords                      800
-boundary registers         top        4 x 178 out, 4 x 133 in                                     2,500
-``fec_lane`` (16)          partition  check node with four layer states, max-star, Q buffer of    1,200
-                                      18 x 11 bits, 8 vector registers                            each
-``fec_message_memory``     partition  two ``fec_sram_64x256``, 64 entries of 16 x 32 bits         1,500
-``fec_partition_control``  partition  control pipeline, pops, lane enables                        1,300
-=========================  =========  ==========================================================  ======
+=========================  =========  ==========================================================
+Unit                       Level      Function
+=========================  =========  ==========================================================
+``fec_intake``             top        op skid, decode, config packets, scoreboards, slot checks
+``fec_llr_memory``         top        two banks of two ``fec_sram_64x256``, bank muxes, skids
+``fec_cyclic_shifter``     top        two 64-lane log rotators, select on i + s < Z, Z mask
+``fec_syndrome_check``     top        parity of lanes below Z, two codewords
+boundary registers         top        4 x 178 out, 4 x 133 in
+``fec_lane`` (16)          partition  check node with four layer states, max-star, Q buffer of
+                                      18 x 11 bits, 8 vector registers, normalization register
+``fec_message_memory``     partition  two ``fec_sram_64x256``, 64 entries of 16 x 32 bits
+``fec_partition_control``  partition  control pipeline, pops, lane enables
+=========================  =========  ==========================================================
+
+The specification estimated 20,000 cells for a partition and 17,000 for the
+top. The planned sizes were corrected to the counts that synthesis gave,
+listed below, and nothing was padded or trimmed to meet an estimate. The
+figures come from run 4 of the run record fec_partition trial placement at
+850 MHz and from the run record Top level, first synthesis.
+
+=======================================  =================  =================
+Figure                                   ``fec_partition``  ``bearberry_fec``
+=======================================  =================  =================
+specification's estimate (cells)         20,000             17,000
+cells at synthesis, macros included      45,277             23,884
+standard cells                           45,275             23,876
+flops                                    7,781              6,288
+clock gates (ICGx1)                      612                24
+cell area at synthesis (um2)             6,391              3,791
+cell area after global placement (um2)   6,982              not yet recorded
+=======================================  =================  =================
+
+The macros are two SRAMs in a partition, and four LLR SRAMs and the four
+partitions at the top. ``VECTOR_REGISTERS`` is 8, the fewest with which the
+two-result butterfly keeps the 8 state metrics of a trellis step in place.
+The specification accepts up to 12, which would add about 2,700 cells to a
+partition.
 
 1.2 Pipeline
 ------------
 
 An LDPC update passes the stages below. Edge 0 is the LLR SRAM read edge of
 the operation. Because every partition port is registered on both sides,
-the crossings at edges 0 to 1, 2 to 3 and 5 to 6 carry no logic.
+the crossings at edges 0 to 1, 2 to 3 and 5 to 6 carry no logic. The SRAM
+read time comes from a typical-only Liberty and is an estimate.
 
 =====  ==========================================================================  ===================================
 Edge   Top                                                                         Partition
@@ -92,99 +113,133 @@ first write would come later than 13 cycles, or while three finished layers
 wait for write-back. All four partitions have the same latency. Each added
 cycle of loop latency costs about 1.5% of throughput.
 
+1.4 Message memory and ordering
+-------------------------------
+
+The message memory of a partition is two ``fec_sram_64x256`` on one
+address, lanes 0 to 7 in the western SRAM and 8 to 15 in the eastern one.
+Its one port reads at edge 2 and writes at edge 5. The intake never issues
+an entry read three cycles after an entry write, so no write waits and the
+memory has no write holding register (Design review findings, R2-3). An
+entry keeps magnitudes up to 127, and a message is the magnitude less the
+offset, clipped to 0 to 31, as R_old and as R_new. The limit keeps a
+posterior saturated at 127 from being pulled across zero by one old message
+(R2-1). Each lane's 8-bit normalization register is loaded from register a
+at the first butterfly of a trellis step, and every butterfly of the step
+subtracts it from both results before saturation (R2-2). CONFIG and CLEAR
+wait until every earlier operation has finished its write-back and every
+vector store read has left the shifter, and never act under an operation
+(DR-14, R2-5).
+
 2. Floorplan
 ============
 
-The die is twice as tall as wide, with every port on the west edge. Figures
-marked est. rest on the cell-area estimate, and measured figures replace
-them after synthesis and placement.
+The die is twice as tall as wide, with every port on the west edge. The
+partition outline is derived from the measured cell area, and the die from
+the outline, as the floorplan scripts do. Figures marked est. are estimates.
 
 2.1 Cell area
 -------------
 
-The average cell area is taken from the platform LEF (asap7sc7p5t, 0.27 um
-rows, 0.054 um sites). The cells that set it are listed below.
-
-==================  ==========  ========================
-Cell                Area (um2)  Use
-==================  ==========  ========================
-SDFHx1              0.3645      every flop (scan)
-ICGx1               0.2624      clock gate
-NAND2xp5            0.0583      simple logic
-AO22x1, XOR2xp5     0.1312      select and compare logic
-==================  ==========  ========================
-
-A partition is register-heavy. It holds 3,168 Q buffer bits (16 x 18 x 11),
-1,792 layer-state bits (16 x 4 x 28), 1,152 vector and normalization
-register bits (16 x 72) and about 1,300 pipeline and control bits, about
-7,400 flops or 37% of 20,000 cells (est.). With the other cells at 0.10 um2,
-between NAND2xp5 and AO22x1, the average is 0.37 x 0.3645 + 0.63 x 0.10 =
-0.20 um2 (est.). The top's 6,200 flops, mostly skids and boundary registers,
-are a similar share.
+Cell areas come from the platform LEF (asap7sc7p5t, 0.27 um rows, 0.054 um
+sites). At synthesis the partition's cells average 0.141 um2 and the top's
+0.159 um2, 17% and 26% of them flops. The swap of DFFHQNx1 (0.2916 um2) for
+SDFHx1 (0.3645 um2) adds 567 um2 in a partition and 458 um2 at the top,
+which brings the top to about 4,250 um2 (est.). Global placement adds taps
+and buffers.
 
 2.2 Partition outline
 ---------------------
 
 The partition's core must hold its cells at 52% and its two SRAMs with a
-2 um halo on their inner sides. The table below gives the area.
+2 um halo on their inner sides, inside core margins of 1.08 um (4 rows).
+The outline was sized from run 2 of the run record fec_partition trial
+placement at 850 MHz, as the table below gives.
 
-================================  ====================================  =====
-Quantity                          Value                                 Basis
-================================  ====================================  =====
-cell area                         20,000 x 0.20 = 4,000 um2             est.
-free area at 52%                  4,000 / 0.52 = 7,692 um2              est.
-SRAMs with halos                  2 x 35.25 x 48.8 = 3,440 um2          LEF
-core area needed                  11,133 um2                            est.
-core margin                       1.08 um (4 rows) each side
-outline, core                     178.08 x 65.34 um, 175.92 x 63.18 um  est.
-utilization                       4,000 / (11,115 - 3,440) = 52.1%      est.
-================================  ====================================  =====
+========================================  ======================================  ========
+Quantity                                  Value                                   Basis
+========================================  ======================================  ========
+cell area after global placement, run 2   6,916 um2                               measured
+free area at 52%                          6,916 / 0.52 = 13,300 um2
+SRAMs with halos                          2 x 35.25 x 48.8 = 3,440 um2            LEF
+core area needed                          16,740 um2
+outline, core                             211.572 x 82.08 um, 209.412 x 79.92 um
+cell area after global placement, run 4   6,982 um2                               measured
+utilization, run 4                        6,982 / (16,736 - 3,440) = 52.5%        measured
+========================================  ======================================  ========
 
 The shape comes from the die. With the die W = 12 + w wide and H = 4h + 2c
-+ B tall (c the channel of 8.1 um and B the band of 102.6 um, sections 2.4
-and 2.5) and H = 2W, the outline's width is
-w = 2h + (2c + B)/2 - 12 = 2h + 47.4 um. Solving (w - 2.16)(h - 2.16) =
-11,133 gives h = 65.4 um, taken as 242 rows (65.34 um), and w = 178.08 um.
++ B tall (c the channel of 8.1 um and B the planned band of 102.6 um,
+sections 2.4 and 2.5) and H = 2W, the outline's width is
+w = 2h + (2c + B)/2 - 12 = 2h + 47.4 um, which keeps the die twice as tall
+as wide. Solving (w - 2.16)(h - 2.16) = 16,740 gives h = 82.09 um, taken as
+296 rows of core (82.08 um with the margins), and w = 211.56 um, rounded up
+to 211.572 um on the site grid. Run 4 places the RTL with its final max-star
+unit, 770 cells more than run 2, in the same outline.
 
-The two SRAMs sit flush with the corners away from the pin edge, the western
-one mirrored (MY) so that both pin edges face the 16 lane slices between
-them. The slices are 6.6 um wide along the pin edge, lanes 0 to 7 in the
-west next to the SRAM that holds their entries. The 14.4 um strips between
-the SRAMs and the pin edge hold the partition control.
+The two SRAMs sit flush with the north corners, the western one mirrored
+(MY) so that both pin edges face the 16 lane slices between them. Their
+bottom edges lie on the M4 grid (y = 34.176 um) so that their pins fall on
+M4 tracks. Signal pins are on M5 on the south edge, because M4 and M6 run
+horizontally in ASAP7. They lie between the SRAM halos (x = 36.33 to
+175.24 um), each lane's 16 ``issue_data`` and ``result_data`` bits
+interleaved in an 8.10 um slice, lanes 0 to 7 west and 8 to 15 east of the
+65 control pins, like the SRAMs that hold their entries. The control pins
+are 0.144 um (three M5 tracks) apart, with ``clk`` at their centre. The
+supply pins are the M6 straps of the grid (section 6.1).
 
 2.3 Die
 -------
 
-The regions are placed as in the table below, with y measured from the
-south edge. The die is 190.08 x 380.16 um (0.0723 mm2, est.).
+The top floorplan derives the die from the partition abstract by the rule
+below, and stops with an error when the band would be lower than two
+stacked SRAMs with their halos. Rounding W to row heights keeps H and the
+band whole rows, and the partitions and channels span whole rows.
 
-=======  ===============  ===========  ===========  ===================
-Region   y (um)           x (um)       Orientation  Pins
-=======  ===============  ===========  ===========  ===================
-P0       314.82 - 380.16  12 - 190.08  R0           south, to channel
-channel  306.72 - 314.82  12 - 190.08
-P1       241.38 - 306.72  12 - 190.08  R0           south, to band
-band     138.78 - 241.38  12 - 190.08
-P2       73.44 - 138.78   12 - 190.08  MX           north, to band
-channel  65.34 - 73.44    12 - 190.08
-P3       0 - 65.34        12 - 190.08  MX           north, to channel
-west     0 - 380.16       0 - 12                    every port
-=======  ===============  ===========  ===========  ===================
+===================  ===================================================  ======================
+Quantity             Rule                                                 Value
+===================  ===================================================  ======================
+partition outline    abstract                                             211.572 x 82.08 um
+die width W          12 um west channel plus w, rounded up to rows        829 x 0.27 = 223.83 um
+die height H         2W                                                   447.66 um (1,658 rows)
+channel c            30 rows                                              8.1 um
+band B               H - 4h - 2c                                          103.14 um (382 rows)
+band minimum         2 x 46.8 + 3 x 2 (SRAMs and halos)                   99.6 um
+die area             W x H                                                0.1002 mm2
+===================  ===================================================  ======================
+
+These figures are the derivation that the top floorplan applies to this
+partition. The top's placement with it is not yet recorded. The regions are
+placed as below, with y measured from the south edge.
+
+=======  ===============  ============  ===========  ===================
+Region   y (um)           x (um)        Orientation  Pins
+=======  ===============  ============  ===========  ===================
+P0       365.58 - 447.66  12 - 223.57   R0           south, to channel
+channel  357.48 - 365.58  12 - 223.83
+P1       275.40 - 357.48  12 - 223.57   R0           south, to band
+band     172.26 - 275.40  12 - 223.83
+P2       90.18 - 172.26   12 - 223.57   MX           north, to band
+channel  82.08 - 90.18    12 - 223.83
+P3       0 - 82.08        12 - 223.57   MX           north, to channel
+west     0 - 447.66       0 - 12                     every port
+=======  ===============  ============  ===========  ===================
 
 In the band the even-bank SRAMs stand stacked at x = 12 (MY, pins east) and
-the odd-bank SRAMs at x = 156.83 (R0, pins west). In each stack the northern
-SRAM holds lanes 0 to 31, which serve P0 and P1, and the southern one lanes
-32 to 63. Bank select, shifter, write-back, intake and syndrome fill the
-107.6 um between the halos, and the boundary registers of P1 and P2 line
-the band's edges under their pins.
+the odd-bank SRAMs at x = 190.58 (R0, pins west), the northern pair at
+y = 226.60 holding lanes 0 to 31 (for P0 and P1) and the southern pair at
+y = 174.26 lanes 32 to 63. Bank select, shifter, write-back, intake and
+syndrome fill the 141.3 um between the halos, and the boundary registers of
+P1 and P2 line the band's edges under their pins.
 
 2.4 Band height
 ---------------
 
-The 64 lanes are stacked north to south in the band, in the order of the
-SRAM halves, so that each lane row runs from the even bank through the bank
-select and the rotators towards the odd bank. The band's height is set by
-the east-west wires that cross its north-south centre line, counted below.
+The 64 lanes are stacked north to south in the band in the order of the
+SRAM halves, each lane row running from the even bank through the bank
+select and the rotators towards the odd bank. The band takes the height
+that the partitions and channels leave. It must hold the SRAM stack and the
+east-west wires across its centre line, counted below.
 
 =============================================  ============  =====
 Wires across the centre line                   Per lane row  Total
@@ -198,76 +253,62 @@ total                                          44            2,816
 =============================================  ============  =====
 
 The vector load word's east-west leg runs on the reserved M6 of the near
-partitions (section 2.7), and the far partitions' jogs in the channels. The
-usable horizontal tracks are estimated in the table below. M2 mostly serves
-cell pins and rails, and M4 and M6 keep a quarter of their tracks as router
-reserve and lose some to the grid's via stacks.
-
-=====  ==========  ==============  ======  =============
-Layer  Pitch (um)  Tracks per um   Usable  Usable per um
-=====  ==========  ==============  ======  =============
-M2     0.036       22.2 (6 a row)  20%     4.4
-M4     0.048       20.8            70%     14.6
-M6     0.064       15.6            70%     10.9
-total              58.7                    30.0
-=====  ==========  ==============  ======  =============
-
-The count needs 2,816 / 30.0 = 94 um, or 104 um at 90% of the usable
-tracks, and the stacked SRAMs need 2 x 46.8 + 3 x 2 = 99.6 um. The band is
-102.6 um (380 rows), where the count takes 92% of the usable tracks (est.).
-The global-route congestion map of the top's trial placement checks it.
+partitions (section 2.7), and the far partitions' jogs in the channels. Of
+the 58.6 horizontal tracks per um on M2, M4 and M6 about 30.0 are usable,
+since M2 mostly serves cell pins and rails and M4 and M6 keep a quarter as
+router reserve. The count needs 2,816 / 30.0 = 94 um, or 104 um at 90% of
+the usable tracks, and the stacked SRAMs need 99.6 um. The outline was
+sized for a band of 102.6 um (380 rows), at which the count takes 92% of
+the usable tracks, and rounding the die width gives 103.14 um and 91%
+(est.). The global-route congestion map of the top's placement checks it.
 
 2.5 Channels
 ------------
 
-Each channel holds the far partition's 311 top-side boundary registers (178
-out, 133 in), the end of its clock branch, and the jogs from the M7
-crossings to the pin positions. The registers and their buffers take about
-130 um2, or 2.5 um of rows at 50% under the 105 um pin span. The jogs are
-about 180 wires at the worst cut and need 7.1 um of M4 and M6 at 70% (25.5
-tracks per um) above those rows. The channels are 8.1 um (30 rows), within
-the 12 um limit (est.).
+Each channel is 8.1 um (30 rows) high, within the 12 um limit. It holds the
+far partition's 311 top-side boundary registers (178 out, 133 in), the end
+of its clock branch and the jogs from the M7 crossings to the pins. The
+registers and their clock gates are fenced into the 4.05 um half of the
+channel at the partition's pin edge (y = 361.53 to 365.58 um for P0, 82.08
+to 86.13 um for P3), so that each bus crosses the near partition on M7 at
+its own pin position, and the other half stays open to repair buffers. The
+registers take about 130 um2 with their buffers, 15% of the 858 um2 fence,
+and the jogs, about 180 wires at the worst cut, need 7.1 um of M4 and M6 at
+70% (est.).
 
 2.6 West channel and pins
 -------------------------
 
 The west channel holds the port registers and skids, 3,304 flops in all (op
 skid 194, status 32, vld skid 1,026, vst register and skid 2,052), about
-1,400 um2 with their muxes (est.). Beside the band and the two near
-partitions (233 um) that fills 50% of a 12 um channel, whose remaining
-tracks carry the north-south port wiring on M5 and M7.
+1,400 um2 with their muxes, 44% of the 12 um channel beside the band and
+the near partitions (267 um). Its remaining tracks carry the north-south
+port wiring on M5 and M7 (est.). Every top pin lies on the band's stretch
+of the west edge, alternately on M4 and M6 at 64 nm steps, in the groups
+listed below.
 
-West-edge pins use M4 and M6, and partition pins on their south or north
-edge use M5, no two closer than two tracks. The table below counts them
-against their edges.
-
-===========================================  =====  =========  ======================  ====
-Pin group                                    Pins   Edge (um)  Capacity (per um)       Used
-===========================================  =====  =========  ======================  ====
-top control (clk, op, status, rst_n, scan)   149    20         18.2 (M4 10.4, M6 7.8)  41%
-top vector load                              514    39.3       18.2                    72%
-top vector store                             514    39.3       18.2                    72%
-partition (184 in, 137 out)                  321    105.4      10.4 (M5)               29%
-===========================================  =====  =========  ======================  ====
-
-All top pins lie on the band's stretch of the west edge, the clock at its
-centre (y = 190.08), control within 10 um of it, vector load pins north and
-vector store pins south. Partition pins follow their lanes along the pin
-edge, with the 48 control pins at the centre.
+===========================================  =====  =================
+Pin group                                    Pins   y (um)
+===========================================  =====  =================
+vector load (``vld_*``)                      514    232.83 - 265.66
+operations (``op_*``)                        98     224.83 - 231.04
+``clk`` (M4)                                 1      223.83
+status, ``rst_n``, scan                      50     219.69 - 222.83
+vector store (``vst_*``)                     514    185.00 - 217.83
+===========================================  =====  =================
 
 2.7 Routing layers over the partitions
 --------------------------------------
 
-Partitions route to M6 and the top to M7. A partition's height holds 1,021
-M6 tracks. In every 4.32 um pitch of its M6 straps a band of 23 tracks
-(1.472 um) is a routing blockage for the partition, 345 tracks or 34% of
-the total. Over P1 and P2 these carry the vector load word's east-west legs,
-256 bits each (lanes 0 to 31 over P1, 32 to 63 over P2), 74% of the
-reserve. The legs drop into the band on M7 beside the odd-bank SRAM that
-holds their lanes. The reserve stands in all four copies, which share one
-abstract. The far partitions' buses (311 wires each) cross the near ones on
-M7 over the 1,647 tracks of the lane region, about 22% of them after the M7
-straps (est.).
+Partitions route to M6 and the top to M7. In every 4.32 um pitch of the
+partition's M6 straps, a stripe of 23 tracks (1.472 um) midway between the
+strap pairs is a routing blockage for the partition. The core holds 18
+stripes, 414 of its 1,249 M6 tracks or 33.1%, and the one abstract of all
+four copies leaves them open to the top. Over P1 and P2 they carry the
+vector load word's east-west legs, 256 bits each (62% of the reserve), which
+drop into the band on M7 beside the odd-bank SRAM of their lanes. The far
+partitions' buses (311 wires each) cross the near ones on M7 over the 2,170
+tracks of the lane region, about 16% of them after the M7 straps (est.).
 
 3. Clocking
 ===========
@@ -278,131 +319,123 @@ straps (est.).
 The clock enters on the west edge at the band's centre. A trunk runs to the
 centre of the band, where branches leave for the four partition clock pins,
 the top registers and the four LLR SRAMs. The top-side boundary registers of
-each partition, in the channel for P0 and P3 and at the band's edge for P1
-and P2, hang on that partition's branch. The clock path of a boundary
-crossing is therefore common up to the partition pin. SRAM clock pins are
-disconnected before tree synthesis and joined to the register tree after
-it. The branch to P0 and P3 crosses the near partition on M7 in one
-unbuffered span of about 73 um.
+each partition hang on that partition's branch, so the clock path of a
+boundary crossing is common up to the partition pin. SRAM clock pins are
+joined to the register tree after tree synthesis. The branch to P0 and P3
+crosses the near partition and the channel on M7 in one unbuffered span of
+about 90 um.
 
 3.2 Insertion budget
 --------------------
 
 Insertion is budgeted at SS as below. The insertion table compares each
-budget with extracted insertion at every partition clock pin, every SRAM
-clock pin and the register means of both levels.
+budget with extracted insertion at every partition and SRAM clock pin and
+the register means of both levels.
 
 =======================================  ====================================  ==========
 Segment                                  Budget at SS (ps)                     Estimate
 =======================================  ====================================  ==========
-top port to each partition clock pin     290, all four within 15               140 to 175
-partition pin to its registers           230, skew 40                          215
-top port to top registers                520, skew 40                          370
+top port to each partition clock pin     290, all four within 15               150 to 195
+partition pin to its registers           230, skew 40                          220
+top port to top registers                520, skew 40                          390
 SRAM clock pins, both levels             30 to 40 before the register mean     35
 worst sink                               560, against the specification's 595  548
 spread of register sinks, both levels    80, against the specification's 100   55
 =======================================  ====================================  ==========
 
-The estimates assume LVT BUFx12f clock buffers and clock wires on M5 (19 ohm
-and 0.17 fF per um) and M7 (12.5 ohm and 0.15 fF per um). In the SS
-Liberty a BUFx12f stage driving 50 um of M5 and the next buffer (about
-11 fF) takes 30 ps with its wire, the port's input buffer 25 ps, and an
+The estimates assume LVT BUFx12f clock buffers and clock wires on M5 and
+M7. In the SS Liberty a BUFx12f stage driving 50 um of M5 and the next
+buffer takes 30 ps with its wire, the port's input buffer 25 ps, and an
 ICGx1 loaded by a register bank 60 ps.
 
-* Partition pins. The trunk is 101 um (85 ps with the input buffer). P1 and
-  P2 pins lie 51 um further (140 ps), P0 and P3 pins 125 um further with
-  73 um over the near partition (175 ps). Delay at the branch roots brings
-  all four to 290 ps, so that partition registers (290 + 230) meet the top
-  registers at 520 ps. The 15 ps window allows one padded stage's error.
-* Partition registers. The far corner lies 154 um from the pin. A pin stage,
-  four distribution stages, the gate and the leaf take about 215 ps, and the
-  40 ps skew allows for gated and free branches.
-* Top registers. The farthest lie 210 um from the band centre. Trunk, four
-  or five stages, two cluster levels, the gate and the leaf take about
-  370 ps. The padding to 520 ps sits at the branch root, common to all top
-  registers, so it adds no skew among them.
-* SRAM clock pins join the tree one leaf level (about 30 ps) above the
-  registers and are trimmed to 35 ps before the mean, 485 ps at both levels
-  and about 19 ps early at FF.
+* Partition pins. The trunk is 118 um (95 ps with the input buffer). P1 and
+  P2 pins lie 52 um further (150 ps), and P0 and P3 pins 142 um further,
+  90 um of it over the near partition and the channel (195 ps). Delay at
+  the branch roots brings all four to 290 ps.
+* Partition registers. The far corner lies 185 um from the pin. A pin stage,
+  four distribution stages, the gate and the leaf take about 220 ps.
+* Top registers. The farthest, in the west channel beside the near
+  partitions, lie 245 um from the band centre and are reached in about
+  390 ps. The padding to 520 ps sits at their common branch root.
+* SRAM clock pins join one leaf level above the registers and are trimmed
+  to 35 ps before the mean, 485 ps, about 19 ps early at FF.
 * The latest register is at 290 + 7.5 + 230 + 20 = 548 ps and the earliest
   at 290 - 7.5 + 230 - 20 = 493 ps, a spread of 55 ps. Both budgets keep
   about 25 ps for extraction.
 
-The partition's constraints carry the 230 ps as their clock latency budget,
-and the same set serves all four copies. Scan shift runs at 100 MHz on the
-same ``clk`` pin and tree, with the insertion and skew of the functional
-mode, and shift paths are repaired for hold like functional ones.
+Until the partition's tree is built, its constraints carry the 230 ps as an
+ideal clock latency of 210 ps early and 250 ps late, so the 40 ps of skew
+already counts against setup and hold. The same set serves all four copies.
+Scan shift runs at 100 MHz on the same ``clk`` pin and tree, and shift paths
+are repaired for hold like functional ones.
 
 4. Partition port budgets
 =========================
 
 Port budgets count from the mean clock arrival at the partition's registers.
-One set of budgets holds for all four copies, because both sides of every
-crossing are registered and every top-side boundary register sits within 15
-um of its partition pin. A top boundary register is clocked 230 ps after the
-partition pin, at the partition's register mean, and lies within 20 ps of it
-at SS (11 ps at FF). The non-common clock at each end is the 230 ps local
-tree (127 ps at FF), derated by 5% early and late. From the Liberty, SDFHx1
-takes 84 ps from clock to QN at SS into 4 fF and 33 ps at FF into 2 fF, with
-23 ps setup at SS and 6 ps hold at FF. The 15 um wire to the pin adds under
-1 ps (est.).
+One set holds for all four copies, because both sides of every crossing are
+registered and every top-side boundary register sits within 15 um of its
+partition pin, clocked within 20 ps of the partition's register mean at SS
+(11 ps at FF). The non-common clock at each end is the 230 ps local tree
+(127 ps at FF), derated by 5%. SDFHx1 takes 84 ps from clock to QN at SS
+(88 ps derated) and 33 ps at FF (31 ps derated), with 23 ps setup at SS and
+6 ps hold at FF. The 15 um wire adds under 1 ps (est.).
 
 The longest route to a far partition, from the shifter across the near
-partition to the channel (about 145 um, 73 um of it on M7), lies inside the
-top's own stage from edge 1 to edge 2 and not in the crossing. Its wire
-takes about 15 ps and its two buffers about 95 ps, and that stage closes
-near 480 ps of the 1,176 ps period, with 43 ps of derate between the top and
-partition branches. The write path from the channel registers to the LLR
-SRAMs (edge 6 to 7) closes near 450 ps. The budgets follow in the table.
+partition to the channel (about 160 um, 90 um of it on M7), lies inside the
+top's stage from edge 1 to edge 2, which closes near 485 ps of the 1,176 ps
+period, and not in the crossing (est.). The budgets that the partition
+constraints set follow in the table.
 
-==========  =====  ========================================================  ======
-Port group  Check  Derivation (ps)                                           Budget
-==========  =====  ========================================================  ======
-inputs      max    20 + 11.5 (launch derate) + 88 (clock to QN) + 1 = 121    150
-inputs      min    -11 - 6 (launch derate) + 31 (clock to QN) = +14          0
-outputs     max    20 + 11.5 (capture derate) + 23 (setup) + 1 = 56          80
-outputs     min    11 + 6 (capture derate) + 6 (hold) = 23                   -25
-==========  =====  ========================================================  ======
+==========  ===========  ========================================================  ======
+Port group  Check        Derivation (ps)                                           Budget
+==========  ===========  ========================================================  ======
+inputs      max          20 + 11.5 (launch derate) + 88 (clock to QN) + 1 = 121    150
+inputs      min          -11 - 6 (launch derate) + 31 (clock to QN) = +14          0
+outputs     max          20 + 11.5 (capture derate) + 23 (setup) + 1 = 56          80
+outputs     min          11 + 6 (capture derate) + 6 (hold) = 23                   -25
+scan_en     max, shift   2,000 (top port) + 300 (top buffer tree)                  2,300
+==========  ===========  ========================================================  ======
 
 The inputs are ``issue_valid``, ``issue_control``, ``issue_data``, ``rst_n``
-and ``scan_in``, and the outputs ``result_*`` and ``scan_out``. The output
-minimum of -25 ps means that a partition output must not change until 25 ps
-after the register mean. The shift mode uses the same figures. ``scan_en``
-is held at 0 in the functional mode. In shift mode its budget is the top
-port's 2.0 ns plus the top's buffer tree (up to 0.3 ns), 2.3 ns.
+and ``scan_in``, and the outputs ``result_*`` and ``scan_out``. A partition
+output must not change until 25 ps after the register mean. The shift mode
+uses the same figures. In the functional mode ``scan_en`` is held at 0, and
+the flow times it at the functional clock with the 150 ps input budget to
+size its network and repair the shift paths. The top's port budgets are the
+specification's (470 ps for the operation, status, reset and scan ports and
+590 ps for the vector ports, minimum 0) and 2.0 ns on every port in shift.
 
 5. Hold
 =======
 
-Hold is judged at FF, where the tree's insertion is about 0.55 times that
-at SS. Delay cells are HB1xp67 (17 ps at FF, 0.0583 um2) and HB2xp67 (25 ps,
-0.0729 um2), which the flow frees from the platform's default exclusion.
-
-A top SRAM input is launched up to 11 ps before the register mean and
-arrives after 31 ps of clock to QN and about 10 ps of mux and wire, 30 ps
-after the mean. It must arrive 19 ps before the mean (the early SRAM clock)
-plus 50 ps of SRAM hold, 10 ps of uncertainty and 2 ps of derate, 43 ps
-after the mean. One HB2xp67 covers the difference. Clocked 30 ps after the
-mean instead (Design review findings, DR-1), it would be about 50 ps short.
-Shift paths between leaf clusters are counted at one hold cell for every
-four scan flops. The table below gives the estimate for each level.
+Hold is judged at FF, where insertion is about 0.55 times that at SS, and
+repaired with HB1xp67 (17 ps at FF, 0.0583 um2) and HB2xp67 (25 ps,
+0.0729 um2), which the flow frees from the platform's exclusion. A top SRAM
+input arrives about 30 ps after the register mean (11 ps early launch,
+31 ps clock to QN, 10 ps of mux and wire) and must arrive 43 ps after it
+(SRAM clock 19 ps early, 50 ps hold, 10 ps uncertainty, 2 ps derate). One
+HB2xp67 covers the difference, and with the SRAM clocked 30 ps after the
+mean (Design review findings, DR-1) it would be about 50 ps short. Shift
+paths are counted at one hold cell for every four scan flops. The table
+below gives the estimate for each level.
 
 =========  =======================================  ==========  ==========
 Level      Paths                                    Hold cells  Area (um2)
 =========  =======================================  ==========  ==========
 top        LLR SRAM inputs (4 x 264)                1,056 HB2   77
 top        branch crossings (130 paths, two each)   260 HB2     19
-top        scan shift (6,200 flops)                 1,550 HB1   90
-top        total, against 10% of 3,400 um2          5.5%        186
+top        scan shift (6,288 flops)                 1,572 HB1   92
+top        total, against 10% of 4,250 um2          4.4%        188
 partition  message SRAM inputs (2 x 264)            528 HB2     38
 partition  inputs at a 0 ps minimum                 178 HB2     13
 partition  outputs at a -25 ps minimum              133 HB1     8
-partition  scan shift (7,400 flops)                 1,850 HB1   108
-partition  total, against 10% of 4,000 um2          4.2%        167
+partition  scan shift (7,781 flops)                 1,945 HB1   113
+partition  total, against 10% of 6,982 um2          2.5%        172
 =========  =======================================  ==========  ==========
 
-Every figure in this table is an estimate. The hold-buffer area is measured
-at every routed run of each level.
+Every figure in this table is an estimate. Each routed run measures the
+hold-buffer area.
 
 6. Power
 ========
@@ -423,9 +456,9 @@ top        M7     straps 0.544 um at 10.8 um pitch, joined to partition M6 pins 
 top        M8     straps 1.6 um at 21.6 um pitch, the block's supply pins
 =========  =====  ===========================================================================
 
-The top is fed where the SoC's M9 straps cross its M8 pins. Until chip
-integration gives that grid, one M9 strap of each net every 50 um is
-assumed, four per net across the die.
+The top's V6 and V7 cuts are set at 80 nm pitch, because the stock via
+arrays break the DRC deck's 45 nm cut spacing. The M8 pins are assumed fed
+by one SoC M9 strap of each net every 50 um.
 
 6.2 Drop
 --------
@@ -436,79 +469,82 @@ top's grid, so a cell sees the top's drop at the pins plus the partition's
 own drop, and the two shares add. Each SRAM is charged 3 mW at both levels.
 
 The power estimate below is for TT, 0.7 V, at the workload's activity. Clock
-power counts 0.85 fJ per clocked flop and cycle (SDFHx1 clock-pin energy
-and capacitance in the TT Liberty), about half the flops clocked in a cycle,
-and two thirds more for buffers, gates and wires.
+power counts 0.85 fJ per clocked flop and cycle (TT Liberty of SDFHx1) for
+the measured flops, half of them clocked in a cycle, and two thirds more for
+buffers, gates and wires. Logic and leakage are the first estimates scaled
+by the measured cell counts.
 
 ==============================  =========  =======  ======
 Part                            Partition  Top      Basis
 ==============================  =========  =======  ======
-clock network                   4.5 mW     4.0 mW   est.
-logic, registers and buses      2.0 mW     4.5 mW   est.
+clock network                   4.7 mW     4.1 mW   est.
+logic, registers and buses      6.0 mW     7.3 mW   est.
 SRAMs (2 and 4 at 3 mW)         6.0 mW     12.0 mW  charge
-leakage                         0.5 mW     0.5 mW   est.
-total                           13 mW      21 mW    est.
+leakage                         1.1 mW     0.7 mW   est.
+total                           18 mW      24 mW    est.
 ==============================  =========  =======  ======
 
-The slot draws about 4 x 13 + 21 = 73 mW (104 mA, 1.0 W per mm2, est.). In
-the top an M8 strap carries 1.56 mA over the 50 um between sources, 2.1 mV
-of drop, and an M7 strap 0.34 mA over the 21.6 um between M8 straps,
-0.7 mV, about 0.4% with the vias against 2%. In a partition an M6 pin strap
-carries 75 uA over the 10.8 um between M7 feeds, 0.13 mV, and the M5 straps
-and rails less, about 0.05% against 1% (est.).
+The slot draws about 4 x 18 + 24 = 96 mW (137 mA, 0.96 W per mm2). In the
+top an M8 strap carries 1.5 mA over the 50 um between sources (2.0 mV) and
+an M7 strap 0.32 mA over the 21.6 um between M8 straps (0.7 mV), about 0.4%
+with the vias against 2%. In a partition an M6 pin strap carries 70 uA over
+the 10.8 um between M7 feeds (0.12 mV), about 0.05% with the M5 straps and
+rails against 1% (est.).
 
 7. Throughput
 =============
 
 Peak rate is one circulant update per cycle, and the loop latency is 7
-cycles from a layer's last read to its first write (section 1.3). The stalls
-are those of Bearberry-FEC slot interface, section 5. The ones that set the
-rate are a read or load of an address whose update is in flight, a read or
-load write in the bank that write-back holds, and the 13-cycle guard and the
-three-layer cap on a layer's last read.
+cycles (section 1.3). The stalls that set the rate are those of
+Bearberry-FEC slot interface, section 5, on addresses, banks, the 13-cycle
+guard and the three-layer cap. The first 32 rows of base graph 2 hold 158
+circulants, 4.9 a layer on average, and consecutive layers nearly always
+share a column. With one codeword each layer waits about 5 cycles for the
+write-back of the layer before, and the rate stays near 0.5. Two codewords
+are therefore interleaved layer by layer, and a terminated codeword is
+replaced at once by a preloaded one. Interleaving covers codewords of up to
+32 layers, since each partition has 64 message entries, and longer ones run
+alone at about 0.5. The scheduler orders the layers, balances even and odd
+columns in every layer and puts loads and stores into stall cycles.
 
-The first 32 rows of base graph 2 hold 158 circulants, 4.9 a layer on
-average, and consecutive layers nearly always share a column. With one
-codeword each layer waits about 5 cycles for the write-back of the layer
-before, and the rate stays near 0.5 for any layer order. Two codewords are
-therefore interleaved layer by layer, and the other codeword's layer (4.9
-columns on average) fills most of that wait. The rate is then set by unequal
-layer degrees, bank conflicts with write-back, loads and stores, which are
-scheduled into stall cycles. A terminated codeword is replaced at once by a
-preloaded one. Interleaving covers codewords of up to 32 layers, since each
-partition has 64 message entries, and longer ones run alone at about 0.5.
+The measured figures are listed below, from the run record Schedule
+simulation and model FER (``workload`` stream at Z = 64, with the
+layer-state cap, loads, stores and early termination) and from the sign-off
+bench run of commit ca610f8 (``FIGURE circulant_rate``, and ``FIGURE
+layer_turnaround`` over every run).
 
-The schedule simulation record in runs/ gives the rate of this schedule for
-base graph 2 at Z = 64, with the layer-state cap, loads, stores and early
-termination. The testbench measures the sustained workload as ``FIGURE
-circulant_rate`` against 0.70, and the worst turnaround as ``FIGURE
-layer_turnaround`` against 13.
+====================================  =============  ===================  =========
+Figure                                Goal           Schedule simulation  Testbench
+====================================  =============  ===================  =========
+circulant rate, sustained workload    at least 0.70  0.818                0.8072
+worst layer turnaround (cycles)       at most 13     13                   13
+====================================  =============  ===================  =========
 
 8. Test
 =======
 
-Every flop is an SDFHx1 scan flop. SDFHx1 has no asynchronous reset, which
-the slot's synchronous reset does not need, and only a QN output, which
-inverts the chain at every flop. A value shifted in appears at ``scan_out``
-after n clocks, inverted when the chain length n is odd.
+Every flop is an SDFHx1 scan flop, swapped in by the flow for the DFFHQNx1
+that synthesis maps. Its only output is QN, which inverts the chain at
+every flop, and a value shifted in appears at ``scan_out`` after n clocks,
+inverted when the chain length n is odd.
 
-Each partition has 4 chains of about 1,850 flops (est.). The top has 8 scan
-ports, and top chain k runs through a top segment of about 775 flops and
-then through chains 2(k mod 2) and 2(k mod 2) + 1 of partition k div 2,
-about 4,475 flops or 45 us a load at 100 MHz (est.). Chains are stitched in
-placement order.
+Each partition has 4 chains, of 1,945, 1,945, 1,945 and 1,946 flops in run
+4 of fec_partition trial placement at 850 MHz. The top has 8 scan ports.
+Top chain k runs through a top segment of about 786 flops and then through
+chains 2(k mod 2) and 2(k mod 2) + 1 of partition k div 2, about 4,677
+flops or 47 us a load at 100 MHz (est.). Chains are stitched in placement
+order.
 
 Clock gates are the ICGx1 cell in ``fec_clock_gate``, one for each register
 bank. Its SE pin takes ``scan_en``, which clocks every register in shift,
 and reset is ORed into the enable to open every gate for the synchronous
-reset. The SRAM wrappers hold the chip enable low while ``scan_en`` is 1,
-and shifting leaves the SRAM contents unchanged. The two modes are listed
-below.
+reset. The SRAM wrappers hold the chip enable low while ``scan_en`` is 1.
+The two modes are listed below.
 
 =====  ========  ===================================  ===============================================
 Mode   Period    ``scan_en``                          Port budgets
 =====  ========  ===================================  ===============================================
 func   1.176 ns  0 by case analysis                   top as specified, partitions as in section 4
-shift  10 ns     free and timed (about 36,000 SE      2.0 ns at top ports, partitions as in section 4
-                 pins and the clock gates)
+shift  10 ns     free and timed (37,412 SE pins and   2.0 ns at top ports, partitions as in section 4
+                 2,472 clock gates)
 =====  ========  ===================================  ===============================================

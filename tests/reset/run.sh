@@ -6,7 +6,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 rtl="${1:-rtl}"
-out=build/reset_xcheck
+out=build/reset_xcheck/$(echo "$rtl" | tr / _)
 mkdir -p "$out"
 files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 sources=""

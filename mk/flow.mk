@@ -69,7 +69,8 @@ partition-early: $(PARTITION_BUILD)/placed.odb
 	    --out $(BUILD)/signoff_partition_early
 
 # Abstract and timing views, one corner per session
-partition-views: $(PARTITION_BUILD)/fec_partition.lef $(PARTITION_BUILD)/fec_partition_fast.lib
+partition-views: $(PARTITION_BUILD)/fec_partition.lef $(PARTITION_BUILD)/fec_partition_fast.lib \
+                 $(PARTITION_BUILD)/fec_partition_typical.lib
 
 $(PARTITION_BUILD)/fec_partition.lef $(PARTITION_BUILD)/fec_partition_slow.lib &: flow/partition/views.tcl $(PARTITION_COMMON) $(PARTITION_SDC) constraints/fec_partition.common.sdc $(PARTITION_BUILD)/placed.odb
 	$(call run_stage,VIEW_CORNER=slow $(OPENROAD) -no_init -exit flow/partition/views.tcl,views_slow)
@@ -88,3 +89,6 @@ partition-check-fault: $(PARTITION_BUILD)/placed.odb
 # Pictures of the placed partition, drawn offscreen
 partition-images: $(PARTITION_BUILD)/placed.odb
 	$(call run_stage,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/partition/images.tcl,images)
+
+$(PARTITION_BUILD)/fec_partition_typical.lib: flow/partition/views.tcl $(PARTITION_COMMON) $(PARTITION_SDC) constraints/fec_partition.common.sdc $(PARTITION_BUILD)/placed.odb
+	$(call run_stage,VIEW_CORNER=typical $(OPENROAD) -no_init -exit flow/partition/views.tcl,views_typical)

@@ -3,3 +3,9 @@ partition_trial_1,fec_partition,global_place,-820,,,,,7578,2026-12-20,3eecf93+
 partition_trial_2,fec_partition,place,20.0,0,-41.9,0,,6944,2026-12-20,f1ad41e+
 partition_trial_3,fec_partition,place,22.6,0,-42.0,0,,6944,2026-12-20,072432c+
 partition_trial_4,fec_partition,place,42.0,0,-41.9,0,,7011,2026-12-20,ca610f8+
+top_synthesis_1,bearberry_fec,synth,,,,,,3791,2026-12-20,ca610f8
+top_place_1,bearberry_fec,place,-1778.1,-3564995.5,,,,,2026-12-20,ca610f8+
+top_place_2,bearberry_fec,place,173.5,0.0,,,,4484,2026-12-20,ca610f8+
+top_groute_1,bearberry_fec,groute,-231.7,-1347.5,,28932,,4484,2026-12-20,ca610f8+
+top_place_3,bearberry_fec,place,73.9,0.0,,,,,2026-12-20,2cf4dc3+
+top_groute_m6open,bearberry_fec,groute,47.1,0.0,,0,,,2026-12-20,2cf4dc3+

@@ -1,0 +1,156 @@
+# ============================================================================
+# place.tcl : global and detailed placement of the top at 850 MHz
+# ============================================================================
+
+source flow/top/views.tcl
+set out_dir $::env(TOP_BUILD)
+set_thread_count 4
+
+read_top_liberty
+read_db $out_dir/3_pdn.odb
+read_flow_constraints
+set_kit_routing M2 M7 M4
+set_dont_use $flow_dont_use
+
+# The platform's clock wire estimate (51 ohm/um) is M4-like; the tree will be on M5.
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# Far partitions' boundary registers
+# ----------------------------------------------------------------------------
+
+# The far partitions' top-side boundary registers stand in the channel, each
+# under the partition pin that it serves, so that the buses cross the near
+# partitions on M7 spread over the whole pin span. Left to global placement
+# they gathered where the band's logic pulls them, and the crossings piled
+# up on a third of the span. Four rows next to the partition's halo take
+# them in pin order, and they stay FIRM through global placement.
+proc served_pin_x {inst partition {depth 2}} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        if {[[$iterm getMTerm] getName] in {CLK SE SI}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach other [$net getITerms] {
+            set next [$other getInst]
+            if {$next eq $partition} {
+                set box [$other getBBox]
+                return [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+            # QN reaches the pin through an inverter
+            if {$next ne $inst && $depth > 1 && [regexp {^(INV|BUF)} [[$next getMaster] getName]]} {
+                set x [served_pin_x $next $partition [expr {$depth - 1}]]
+                if {$x ne ""} {
+                    return $x
+                }
+            }
+        }
+    }
+    return ""
+}
+
+set block [ord::get_db_block]
+set row [lindex [$block getRows] 0]
+set site_width [[$row getSite] getWidth]
+set row_height [[$row getSite] getHeight]
+set halo [ord::microns_to_dbu 2.0]
+set held {}
+foreach {partition_name pattern} {u_partition0 {boundary\[0\].*} u_partition3 {boundary\[3\].*}} {
+    set partition [$block findInst $partition_name]
+    set served {}
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [string map {\\ {}} [$inst getName]]]} continue
+        set x [served_pin_x $inst $partition]
+        if {$x ne ""} {
+            lappend served [list $x $inst]
+        }
+    }
+    if {[llength $served] == 0} {
+        error "no register of $pattern serves $partition_name"
+    }
+
+    # First row against the halo on the pin edge, the next three away from it
+    set box [$partition getBBox]
+    if {[$partition getOrient] eq "R0"} {
+        set first [expr {(([$box yMin] - $halo) / $row_height - 1) * $row_height}]
+        set direction -1
+    } else {
+        set first [expr {(([$box yMax] + $halo + $row_height - 1) / $row_height) * $row_height}]
+        set direction 1
+    }
+    set index 0
+    foreach pair [lsort -real -index 0 $served] {
+        lassign $pair x inst
+        set y [expr {$first + $direction * ($index % 4) * $row_height}]
+        set x [expr {int($x - [[$inst getMaster] getWidth] / 2) / $site_width * $site_width}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+        incr index
+    }
+    puts "$partition_name: $index boundary registers under its pins"
+}
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+# scan_en reaches about 6,400 flops across the die. Without a fanout bound,
+# the repairs inside timing-driven placement string slew buffers into a chain
+# of some 30 stages; with one they build a tree.
+set_max_fanout 24 [current_design]
+
+global_placement -density 0.60 -timing_driven -routability_driven
+
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
+# Ports and electrical repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+
+# ----------------------------------------------------------------------------
+# Legal placement
+# ----------------------------------------------------------------------------
+
+# Buffers that placement and repair leave over a near partition must reach
+# the rows at its edge, up to half a partition height (33 um) away.
+set displacement {27 40}
+detailed_placement -max_displacement $displacement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+
+# Mostly the scan-enable tree, whose fanout buffers start at the smallest size
+repair_timing -setup
+detailed_placement -max_displacement $displacement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set report $out_dir/reports/place_timing.txt
+tee -file $report {report_checks -path_delay max -format full_clock_expanded -digits 1}
+tee -file $report -append {report_checks -path_delay min -digits 1}
+tee -file $report -append {report_worst_slack -max -digits 1}
+tee -file $report -append {report_worst_slack -min -digits 1}
+tee -file $report -append {report_tns -digits 1}
+tee -file $report -append {report_design_area}
+tee -file $report -append {report_check_types -max_slew -max_capacitance -violators}
+
+# Functional mode, with scan_en held as the mode's SDC holds it
+set_case_analysis 0 [get_ports scan_en]
+tee -file $report -append {report_worst_slack -max -digits 1}
+tee -file $report -append {report_tns -digits 1}
+unset_case_analysis [get_ports scan_en]
+
+write_db $out_dir/4_place.odb

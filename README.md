@@ -21,8 +21,10 @@ testbench are complete, and both levels have been taken through placement
 at 850 MHz. Clock trees, routing, GDS and the full `signoff` runs are not
 done yet, so every timing figure below is a placement estimate with ideal
 clocks, and every figure that rests on the typical-only SRAM model is an
-estimate. The figures come from commit `ca610f8` (RTL and bench) and the
-runs named in the table; `runs/runs.csv` lists every run.
+estimate. The RTL and bench figures come from commit `ca610f8`, whose RTL
+is unchanged since; the flow figures come from the runs named in the table,
+whose commits `runs/runs.csv` lists (a trailing + marks a working tree with
+uncommitted flow scripts).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -37,15 +39,36 @@ runs named in the table; `runs/runs.csv` lists every run.
 | Partition utilization after global placement | 52% | 52.5% | partition_trial_4 |
 | Partition setup WNS after placement (SS) | at least -59 ps | +42.0 ps | partition_trial_4 |
 | SLVT share, partition | at most 32% | 20.4% | partition_trial_4 |
-| Top setup WNS after placement (SS) | at least -59 ps | see below | top trial |
-| Top global-route overflow | 0 | see below | top trial |
+| SLVT share, top (synthesis) | at most 32% | 11.8% | top_synthesis_1 |
+| Top setup WNS after placement (SS) | at least -59 ps | +73.9 ps (+134.3 ps with scan_en held) | top_place_3 |
+| Top global-route overflow (DR-8) | 0 | 28,932 | top_groute_1 (provisional partition abstract) |
 | Insertion, skew, hold buffers, IR drop | spec section 6 | not run | |
 | Flat setup and hold, both levels | no violation | not run | |
 
 The cell counts are 2.3 and 1.4 times the specification's estimates. The
 planned sizes were corrected to the measured counts, and the partition
-outline was derived again from the measured area; nothing was padded or
+outline was derived again from the measured area (211.572 x 82.08 um, die
+223.8 x 447.7 um in place of about 190 x 380 um); nothing was padded or
 removed to meet an estimate.
+
+The top does not route yet. With the partition's M1 to M5 and two thirds of
+its M6 blocked, global routing overflows over the near partitions, which
+the wires to the far ones cross; with the partition's M6 left open, as an
+experiment, it routed with no overflow. The global route with the placed
+partition's own abstract had not finished at this commit.
+`runs/top_trial_groute.rst` has the figures and the next steps.
+
+![bearberry_fec placed](runs/images/top_placement_density.png)
+
+*`bearberry_fec` after placement (run top_place_3), cell density: the four
+partitions, the band with its four LLR SRAMs, and the west channel.*
+
+Known weaknesses: two control mutants survive (a clock-gate reset term of
+one Q buffer entry and a lane enable of a finished-state gate), which no
+output shows, as far as was worked out; the per-lane write-back flags are
+checked only through the sticky status bits, which many lanes set; the
+bench rate (0.8072) lies 0.011 below the schedule simulation (0.818), and
+the cause was not traced.
 
 ## Layout of the repository
 
@@ -73,6 +96,8 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Only
 The test command, which CI runs, is:
 
     make ci
+
+On this machine it passed from a clean checkout in 17 minutes.
 
 It runs `signoff` on lock, design, bench, coverage and mutants at the top and
 on lock, design and bench for the partition, the partition flow through

@@ -52,10 +52,10 @@ same, placed partition abstract       73.9               0.0             134.3
 ====================================  =================  ==============  ==================
 
 The last two rows are the final placement script, with the far partitions'
-boundary registers held under their pins (run record top trial global
-route). The last row uses the partition's own abstract and timing views,
-written from its placed database, whose paths into and out of the
-partition set the flow view's worst slack.
+boundary registers held under their pins (run record "Top level, trial
+placement and congestion"). The last row uses the partition's own abstract
+and timing views, written from its placed database, whose paths into and
+out of the partition set the flow view's worst slack.
 
 3. Not checked
 ==============

@@ -11,64 +11,99 @@ Top level, trial placement and congestion
 
 The top level was synthesized, given its floorplan and grid, placed and
 globally routed with ``make top-groute`` (``flow/top/*.tcl``) on the RTL of
-commit ca610f8. Three runs decided something. They are listed in the
-following table, at the slow corner with ideal clocks.
+commit ca610f8, with 50 congestion iterations and the platform's 25% layer
+adjustment. The runs that decided something are listed in the following
+table, at the slow corner with ideal clocks.
 
-==================  ===========================  ============  ==========  ==========
-Run                 Partition view               Setup WNS     Overflow    Die (um)
-==================  ===========================  ============  ==========  ==========
-top_groute_1        provisional, 178.08 x 65.34  -231.7 ps     28,932      190 x 380
-top_place_3         placed, 211.572 x 82.08      +73.9 ps      (placed)    223.8 x 447.7
-top_groute_m6open   placed, M6 left open         +47.1 ps      0           223.8 x 447.7
-==================  ===========================  ============  ==========  ==========
+==================  ===========================  ============  ==========  ==========  =============
+Run                 Partition view               Setup WNS     Overflow    GRT time    Die (um)
+==================  ===========================  ============  ==========  ==========  =============
+top_groute_1        provisional, 178.08 x 65.34  -231.7 ps     28,932      61 min      190 x 380
+top_place_3         placed, 211.572 x 82.08      +73.9 ps      (placed)                223.8 x 447.7
+top_groute_2        placed, 211.572 x 82.08      -890.0 ps     62,296      98 min      223.8 x 447.7
+top_groute_m6open   placed, M6 left open         +47.1 ps      0           5 min       223.8 x 447.7
+==================  ===========================  ============  ==========  ==========  =============
 
-The setup figures of top_groute_1 and top_groute_m6open are global-route
-estimates with scan_en free; top_place_3 is after placement, and gives
-+134.3 ps with scan_en held at 0. The placement picture of top_place_3 is
-``images/top_placement_density.png`` and the congestion map of
-top_groute_1 is ``images/top_groute_congestion.png``.
+The setup figures of the global routes are estimates with global-route
+parasitics and scan_en free; top_place_3 is after placement, and gives
++134.3 ps with scan_en held at 0. In top_groute_1 the far partitions'
+boundary registers were fenced into the channels; from top_place_3 on they
+are held under the partition pins that they serve. The placement picture
+of top_place_3 is ``images/top_place_3_density.png`` and the congestion map
+of top_groute_2 is ``images/top_groute_2_congestion.png`` (one marker a
+gcell with overflow); those of top_groute_1 are
+``images/top_placement_density.png`` and ``images/top_groute_congestion.png``.
 
 2. Congestion
 =============
 
-top_groute_1 ended its 50 extra iterations with overflow on every routing
-layer, most of it on M6 and M7::
+top_groute_2, with the partition's own abstract, ended its 50 extra
+iterations with overflow on every routing layer, most of it on M7 and M6::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
-    M4              519480        264018           50.82%             9 /  0 / 1582
-    M5              555245        188392           33.93%             1 /  7 / 1206
-    M6              593519        208700           35.16%             9 /  1 / 8159
-    M7              762268         71056            9.32%             1 /  5 / 17215
-    Total          3587834       1218838           33.97%            26 / 22 / 28932
+    M4              675941        338829           50.13%             5 /  1 / 3860
+    M5              691580        200898           29.05%             1 /  4 / 4018
+    M6              686324        234420           34.16%             7 /  1 / 19124
+    M7              855235         94769           11.08%             1 /  5 / 33321
+    Total          4425377       1446696           32.69%            21 / 19 / 62296
 
-The map marks the overflow over the two near partitions, which the wires
-to the far partitions cross, and along the west side of the band. With the partition's M1 to M5
-and two thirds of its M6 blocked, only M7 and the reserved M6 stripes cross
-a partition, and every wire to P0 and P3 turns onto them within the near
-partition's 82 um.
+The congestion report stops at 20,000 markers. Those it holds are split by
+region in the following table.
 
-The experiment top_groute_m6open used the placed partition's abstract with
-its whole M6 left open (``build/top_flow/exp_noobs_real/run.sh``, not part
-of the flow). It routed with no overflow and used 18.5% of M6 and 9.9% of
-M7::
+================================================  ==========  ========
+Region                                            Direction   Overflow
+================================================  ==========  ========
+over P1 and P2, the buses to P0 and P3            vertical    12,080
+over P1 and P2, vector load legs                  horizontal  7,294
+band, over the even-bank SRAMs (x 12 to 47 um)    both        13,524
+band, the rest                                    vertical    69
+west channel                                      horizontal  288
+================================================  ==========  ========
 
-    M6             1049780        194577           18.54%             0 /  0 /  0
-    M7             1650982        162968            9.87%             0 /  0 /  0
-    Total          5584454       1075583           19.26%             0 /  0 /  0
+The band's shifter region, which DR-8 is about, has next to no overflow in
+any run. The overflow lies over the near partitions and over the column of
+even-bank SRAMs in the band's west, where the port buses enter the band on
+M6, the only horizontal layer above an SRAM.
 
-So the top's demand fits the die, but not within the third of M6 that the
-partition leaves free. The placement picture also shows the band's logic
-packed against the even-bank SRAMs in the west, with the east half of the
-band next to the odd-bank SRAMs almost empty.
+3. M7 above the partitions
+==========================
 
-3. Open
+The global router gives M7 over a partition almost no capacity, although
+the abstract leaves M7 free. In top_groute_1 a gcell column over P1 at
+y = 270 um showed an M7 capacity of 9 tracks and a usage of exactly 9 plus
+the four to six nets that crossed there, so every crossing counted as
+overflow. Over P0, which no bus crosses, the same column read 3 of 9 in
+some gcell rows and 9 of 9 in others. The cause is the abstract's M6
+obstruction. Without it (top_groute_m6open) M7's resources double, from
+855,235 to 1,650,982, and at the first pass M7's overflow falls from 79,331
+to none. Setting the M6 and M7 adjustment to 0 changed nothing (46,559
+against 46,766), and neither did slicing the obstruction into 0.5 um
+strips (83,515 against 79,331). ``odb::dbBox_destroy`` leaves a master's
+obstruction in place, so a session cannot drop it for the global route and
+restore it for the detailed route. CUGR (``global_route -use_cugr``) left
+22,856 of wire overflow on top_place_3.
+
+Holding the far partitions' boundary registers under their pins spreads
+their crossings over the whole pin span; left to global placement they sat
+where the band's logic pulled them, and in top_groute_1 the 440 crossings
+of P1 used 124 of its 312 gcell columns.
+
+4. Open
 =======
 
-The global route of top_place_3 with the placed partition's real abstract
-had not finished when this record was written, so the overflow with the
-partition as it stands is not measured; top_groute_1 and the experiment
-bound it. DR-8 is therefore not closed. The next runs are to spread the
-band's logic between the two SRAM stacks (a region or soft blockages), to
-check that the M6 stripes of the abstract line up with the top's M6
-tracks, and to move the far partitions' vector-bus legs onto M7 through
-the channels. Clock trees, detailed routing and sign-off were not run.
+DR-8 is not closed. The next runs are:
+
+* a global route that sees the partition's M6 as a capacity reduction and
+  not as an obstruction: the abstract without the M6 obstruction in a
+  session of its own, with ``set_global_routing_region_adjustment`` taking
+  the partition's two thirds of M6 over each copy, whose guides the detailed
+  route then reads on the database with the full abstract;
+* the vector load pins beside the near partitions, whose reserved M6 their
+  legs use anyway, so that only the store, operation and status buses cross
+  the even-bank SRAMs (a change to the plan's pin table, for review);
+* the band's logic spread between the two SRAM stacks, since the placement
+  packs it against the even bank and leaves the east half almost empty.
+
+The partition's abstract also obstructs M5 from y = 0, over its own pins,
+which shows as 3,378 of M5 overflow at the first pass. Clock trees,
+detailed routing, scan stitching and sign-off were not run.

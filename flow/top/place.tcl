@@ -53,6 +53,7 @@ set block [ord::get_db_block]
 set row [lindex [$block getRows] 0]
 set site_width [[$row getSite] getWidth]
 set row_height [[$row getSite] getHeight]
+# Rows start outside the floorplan's 2 um macro halo
 set halo [ord::microns_to_dbu 2.0]
 set held {}
 foreach {partition_name pattern} {u_partition0 {boundary\[0\].*} u_partition3 {boundary\[3\].*}} {

@@ -41,7 +41,7 @@ uncommitted flow scripts).
 | SLVT share, partition | at most 32% | 20.4% | partition_trial_4 |
 | SLVT share, top (synthesis) | at most 32% | 11.8% | top_synthesis_1 |
 | Top setup WNS after placement (SS) | at least -59 ps | +73.9 ps (+134.3 ps with scan_en held) | top_place_3 |
-| Top global-route overflow (DR-8) | 0 | 28,932 | top_groute_1 (provisional partition abstract) |
+| Top global-route overflow (DR-8) | 0 | 62,296 (WNS -890 ps at global route) | top_groute_2 (partition's own abstract) |
 | Insertion, skew, hold buffers, IR drop | spec section 6 | not run | |
 | Flat setup and hold, both levels | no violation | not run | |
 
@@ -52,11 +52,12 @@ outline was derived again from the measured area (211.572 x 82.08 um, die
 removed to meet an estimate.
 
 The top does not route yet. With the partition's M1 to M5 and two thirds of
-its M6 blocked, global routing overflows over the near partitions, which
-the wires to the far ones cross; with the partition's M6 left open, as an
-experiment, it routed with no overflow. The global route with the placed
-partition's own abstract had not finished at this commit.
-`runs/top_trial_groute.rst` has the figures and the next steps.
+its M6 blocked, global routing overflows 62,296 times, on M7 over the near
+partitions (which the wires to the far ones cross) and on M6 where the port
+buses cross the even-bank SRAMs; with the partition's M6 obstruction
+removed, as an experiment, it routed with no overflow. The band's shifter
+region itself shows almost none. `runs/top_trial_groute.rst` has the
+figures, the cause and the next steps.
 
 ![bearberry_fec placed](runs/images/top_placement_density.png)
 

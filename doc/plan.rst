@@ -335,6 +335,28 @@ drop into the band on M7 beside the odd-bank SRAM of their lanes. The far
 partitions' buses (311 wires each) cross the near ones on M7 over the 2,170
 tracks of the lane region, about 16% of them after the M7 straps (est.).
 
+2.8 RTL freeze
+--------------
+
+The RTL is frozen at its state of commit ``f1ad41e``, the last commit that
+changed ``rtl/``. The runs of the first full pass (the partition's clock
+tree, routing, GDS and sign-off run; the top's clock tree and routes) called
+for no RTL change: their misses are slack on long nets, slew, routing and
+the clock tree, which the back end repairs.
+The outline that 52% partition utilization gives with this RTL is the one
+derived in section 2.2, and the die the one of section 2.3:
+
+==================  ==========================  ===========
+Outline             Width x height (um)         Area
+==================  ==========================  ===========
+``fec_partition``   211.572 x 82.08             17,366 um2
+``bearberry_fec``   223.83 x 447.66             0.1002 mm2
+==================  ==========================  ===========
+
+A later RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit message, and is followed by synthesis
+and placement of both levels and the derivation of section 2.2 again.
+
 3. Clocking
 ===========
 

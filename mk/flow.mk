@@ -79,7 +79,7 @@ $(PARTITION_BUILD)/groute.odb: $(call stamp,flow/partition/groute.tcl) $(PARTITI
 $(PARTITION_BUILD)/droute.odb: $(call stamp,flow/partition/droute.tcl) $(PARTITION_BACK) $(PARTITION_BUILD)/groute.odb
 	$(call run_stage,$(OPENROAD) -no_init -exit flow/partition/droute.tcl,droute)
 
-$(PARTITION_BUILD)/eco.odb: $(call stamp,flow/partition/eco.tcl) $(PARTITION_BACK) $(PARTITION_SDC) $(PARTITION_BUILD)/droute.odb
+$(PARTITION_BUILD)/eco.odb: $(call stamp,flow/partition/eco.tcl flow/common/eco.tcl) $(PARTITION_BACK) $(PARTITION_SDC) $(PARTITION_BUILD)/droute.odb
 	$(call run_stage,$(OPENROAD) -no_init -exit flow/partition/eco.tcl,eco)
 
 $(PARTITION_BUILD)/final.odb $(PARTITION_BUILD)/final.def $(PARTITION_BUILD)/final.v $(PARTITION_BUILD)/final.spef &: $(call stamp,flow/partition/finish.tcl) $(PARTITION_BACK) $(PARTITION_SDC) $(PARTITION_BUILD)/eco.odb
@@ -87,7 +87,10 @@ $(PARTITION_BUILD)/final.odb $(PARTITION_BUILD)/final.def $(PARTITION_BUILD)/fin
 
 $(PARTITION_BUILD)/final.gds: $(call stamp,mk/gds.mk) $(PARTITION_BUILD)/final.def
 	$(call run_stage,$(call stream_gds,fec_partition,$(PARTITION_BUILD)/final.def,,,$(PARTITION_BUILD)/final.gds),gds)
-	cp $(PARTITION_BUILD)/final.gds $(PARTITION_BUILD)/fec_partition.gds
+
+# The layout under the name that the top's stream-out merges
+$(PARTITION_BUILD)/fec_partition.gds: $(PARTITION_BUILD)/final.gds
+	cp $< $@
 
 # Floorplan and scan targets held against the placed design
 partition-check: $(PARTITION_BUILD)/placed.odb

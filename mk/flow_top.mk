@@ -21,7 +21,7 @@ TOP_PARTITION_DB       ?= $(TOP_PARTITION_VIEWS)/placed.odb
 
 export TOP_BUILD TOP_RTL TOP_PARTITION_LEF TOP_PARTITION_LIB_SLOW TOP_PARTITION_LIB_FAST TOP_PARTITION_DB
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-scan top-cts top-repair top-groute top-droute \
+.PHONY: top-synth top-floorplan top-pdn top-place top-scan top-cts top-repair top-groute top-droute top-eco \
         top-final top-early
 
 top-synth:     $(TOP_BUILD)/1_synth.v
@@ -33,6 +33,7 @@ top-cts:       $(TOP_BUILD)/4_2_cts.odb
 top-repair:    $(TOP_BUILD)/4_3_repair.odb
 top-groute:    $(TOP_BUILD)/5_groute.odb
 top-droute:    $(TOP_BUILD)/5_route.odb
+top-eco:       $(TOP_BUILD)/5_eco.odb
 top-final:     $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/reports/near_partition_wires.txt \
                $(TOP_BUILD)/images/top_routed.png
 
@@ -74,7 +75,11 @@ $(TOP_BUILD)/5_groute.odb: $(call stamp,flow/top/groute.tcl flow/top/images.tcl 
 $(TOP_BUILD)/5_route.odb: $(call stamp,flow/top/droute.tcl) $(TOP_COMMON) $(TOP_BUILD)/5_groute.odb
 	$(call top_stage,$(OPENROAD) -no_init -exit flow/top/droute.tcl,5_route)
 
-$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef &: $(call stamp,flow/top/finish.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_BUILD)/5_route.odb
+# Timing repair on the routed database, extracted
+$(TOP_BUILD)/5_eco.odb: $(call stamp,flow/top/eco.tcl flow/common/eco.tcl flow/common/hold.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_BUILD)/5_route.odb
+	$(call top_stage,$(OPENROAD) -no_init -exit flow/top/eco.tcl,5_eco)
+
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef &: $(call stamp,flow/top/finish.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_BUILD)/5_eco.odb
 	$(call top_stage,$(OPENROAD) -no_init -exit flow/top/finish.tcl,6_final)
 
 # Stream-out with the partition's own layout; only the SRAM model has none.

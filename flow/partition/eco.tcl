@@ -4,9 +4,16 @@
 
 source flow/common/kit.tcl
 source flow/common/hold.tcl
+source flow/common/eco.tcl
 source flow/partition/settings.tcl
 source flow/partition/settings_backend.tcl
 set_thread_count $flow_threads
+
+# Cells within this reach of a changed cell, in its row and the rows above and
+# below, have their nets routed again; a pin that the router still finds
+# without access point has its net routed again, up to this many routes.
+set eco_neighbour_reach_um 0.5
+set eco_route_attempts     6
 
 read_db $build_dir/droute.odb
 read_kit_liberty
@@ -29,10 +36,7 @@ report_worst_slack -min
 report_tns
 
 # Cells as they stand, to find what the repair adds or resizes
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-}
+set before [eco_cells $block]
 
 # Repair
 global_route -start_incremental
@@ -43,40 +47,10 @@ repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps
 mend_hold $hold_margin_ps $hold_delay_cells {}
 set_dont_use [get_lib_cells HB*]
 
-# Only new and resized cells move
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement -verbose
-
-# Wires of every net whose pins were added, resized or moved are routed again
-set nets {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set nets [$net getName] $net
-        }
-    }
-}
-dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "ECO: [llength $changed] cells added or resized, [dict size $nets] nets routed again"
+# Only new and resized cells move; their nets and their neighbours' are routed again
+set changed [eco_legalize $block $before]
+lassign [eco_unroute $block $changed $eco_neighbour_reach_um] cells neighbours nets
+puts "ECO: $cells cells added or resized, $neighbours cells beside them, $nets nets routed again"
 
 # The SRAM pin corners stay congested; the detailed router resolves what is left.
 global_route -end_incremental -allow_congestion
@@ -91,26 +65,10 @@ set passes {}
 if {[info exists ::env(DROUTE_END_ITER)]} {
     set passes [list -droute_end_iter $::env(DROUTE_END_ITER)]
 }
-# The router can stop with DRT-1231 (a pin without access point) on a net
-# that the repair never touched. Every signal net is then unrouted, keeping
-# the guides, and routed again.
-proc route_eco {passes report} {
-    detailed_route {*}$passes -output_drc $report -verbose 1
-}
 if {[llength $changed] > 0} {
-    if {[catch {route_eco $passes $build_dir/reports/eco_drc.rpt} message]} {
-        if {![string match *DRT-1231* $message]} {
-            error $message
-        }
-        puts "detailed route stopped ($message); every signal net is routed again"
-        foreach net [$block getNets] {
-            if {[$net getSigType] in {POWER GROUND}} continue
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        route_eco $passes $build_dir/reports/eco_drc.rpt
-    }
+    set attempts [eco_route $block $passes $build_dir/reports/eco_drc.rpt $build_dir/logs/eco_route \
+        $eco_route_attempts]
+    puts "ECO: detailed route done in $attempts attempt(s)"
 }
 
 write_db $build_dir/eco.odb

@@ -4,7 +4,12 @@
 
 source flow/top/views.tcl
 set out_dir $::env(TOP_BUILD)
-set_thread_count 4
+# FLOW_THREADS sets the router's threads; a run repeats exactly at a fixed count
+set flow_threads 4
+if {[info exists ::env(FLOW_THREADS)]} {
+    set flow_threads $::env(FLOW_THREADS)
+}
+set_thread_count $flow_threads
 
 read_db $out_dir/5_groute.odb
 

@@ -113,6 +113,43 @@ foreach inst $held {
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# buffer_ports leaves an input whose only load is already a buffer. Timing-
+# driven placement had put such buffers next to their far loads, and 61
+# vld_data ports drove 120 to 160 um of wire from the port itself (86 fF,
+# 684 ps at global route). Every input whose nearest load lies beyond
+# port_buffer_reach_um gets a buffer beside its pin, whose wire
+# repair_design then buffers.
+set port_buffer_reach_um 20
+set port_buffer_cell     BUFx4_ASAP7_75t_R
+set reach [ord::microns_to_dbu $port_buffer_reach_um]
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[llength [$net getITerms]] == 0} continue
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set nearest {}
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        set distance [expr {abs([$box xMin] - $px) + abs([$box yMin] - $py)}]
+        if {$nearest eq {} || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    if {$nearest <= $reach} continue
+    set x [expr {max($px, [$core xMin]) + [ord::microns_to_dbu 1.0]}]
+    set y [expr {min(max($py, [$core yMin]), [$core yMax] - $row_height)}]
+    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name port_buffer
+    incr port_buffers
+}
+puts "port buffers beside far inputs: $port_buffers"
 repair_design
 
 # ----------------------------------------------------------------------------

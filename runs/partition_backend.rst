@@ -203,7 +203,54 @@ SLVT share of 23.0% of 50,389 cells. The scan shift simulation of its netlist
 (``make scan-sim-partition``) shifted every bit through all 4 chains (1,945,
 1,945, 1,945 and 1,946 flops).
 
-6. Open
+6. Full detailed route
+======================
+
+``droute.tcl`` then ran on the same global route (``groute.odb`` of
+partition_groute_2) with its passes unbounded and 11 threads, beside the
+top's runs (4 threads), in ``build/partition_route`` (partition_droute_2).
+It ended with no violation after 2 hours 59 minutes, 20.5 GB at its peak:
+
+====  ==============  ==========  ========
+Pass  Kind            Violations  Time
+====  ==============  ==========  ========
+0     optimization    24,680      30.8 min
+1     optimization    5,388       45.6 min
+2     optimization    4,321       41.2 min
+3     optimization    273         29.8 min
+4     optimization    7           7.6 min
+5     guides tiles    4           3.0 min
+6     guides tiles    4           2.5 min
+7     stubborn tiles  0           18.8 min
+====  ==============  ==========  ========
+
+The four that passes 5 and 6 left were one metal spacing on M3 and three
+shorts on M2, M3 and M4. The routed wire is 357,008 um (M2 84,455, M3
+137,034, M4 86,588, M5 31,778, M6 17,152) with 635,317 vias. The
+violations of pass 0 were spread over the whole core at 100 to 700 in each
+10 x 10 um window (``reports/droute_drc.rpt`` of the bounded route), not
+gathered at the SRAM pin corners, and most were on M2 (EOL keep-out,
+recheck, shorts) and M3 (spacing to the grid's via stacks).
+
+The ECO stage (``flow/partition/eco.tcl`` with the procedures of
+``flow/common/eco.tcl``, partition_eco_3) then read this route. On its
+extracted parasitics setup read -236.0 ps (99 endpoints, TNS -14,174 ps)
+and hold -4.7 ps. ``repair_design`` inserted 16 buffers for 40 slew misses,
+setup repair reached -66.1 ps (61 endpoints, TNS -1,023 ps, worst
+``result_data[75]``) and hold repair +6.0 ps with 253 hold cells; 695
+cells were added or resized and legalized with the others locked. The
+nets of those cells and of the 5,569 cells beside them, 7,622 nets, were
+unrouted. The detailed route then read 538,963 guides, as many as the full
+route had (537,421): the incremental global route had given every net its
+guides, and the router routed the whole design again over the wires that
+were left. Its first pass stood at 592,143 violations at 40% after 14
+minutes with 21 GB, and was stopped. The stage's first attempt in this
+session had stopped on an error in its own route procedure, now mended.
+The route is taken on to fill, GDS, views and sign-off without the ECO
+(``eco.odb`` a link to ``droute.odb``), and the ECO's detailed route has to
+be given guides for the rerouted nets alone.
+
+7. Open
 =======
 
 * The SRAM pin corners are congested. A wider halo on the pin side of the

@@ -24,3 +24,13 @@ top_scan_1,bearberry_fec,scan,73.9,0,,,,,2026-12-21,da4ef11
 top_cts_1,bearberry_fec,cts,-210.0,,-309.6,,,,2026-12-21,da4ef11
 top_repair_1,bearberry_fec,cts_repair,-108.7,-1105,-100.1,,,,2026-12-21,da4ef11
 top_groute_3,bearberry_fec,groute,-448.2,,,49,,,2026-12-21,da4ef11
+top_cts_2,bearberry_fec,cts,-101.9,-378.6,-78.3,,,,2026-12-21,024b563
+top_repair_2,bearberry_fec,cts_repair,10.2,0,5.9,,,,2026-12-21,024b563
+top_groute_4,bearberry_fec,groute,-581.1,-25913.1,-120.2,63,,,2026-12-21,024b563
+partition_droute_2,fec_partition,droute,-236.0,-14174.0,-4.7,,0,,2026-12-21,024b563
+top_place_4,bearberry_fec,place,106.0,0,,,,,2026-12-21,8a60bca
+top_groute_5,bearberry_fec,groute,-141.9,-1373.2,-42.4,45,,,2026-12-21,8a60bca
+partition_eco_3,fec_partition,eco,-66.1,-1022.6,6.0,,592143,,2026-12-21,8a60bca+
+partition_signoff_2,fec_partition,signoff,-236.0,-14090,-5.7,,0,8277,2026-12-21,8a60bca+
+top_droute_2,bearberry_fec,droute,,,,,41,,2026-12-21,8a60bca+
+top_eco_1,bearberry_fec,eco,-103.3,-456.5,6.1,,705224,,2026-12-21,8a60bca+

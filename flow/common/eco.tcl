@@ -7,7 +7,8 @@
 # (eco_cells), start an incremental global route, repair, lock the cells
 # that did not change around detailed_placement (eco_legalize), unroute the
 # nets of changed cells and of the cells beside them (eco_unroute), end the
-# incremental global route and route again (eco_route).
+# incremental global route, take the guides off the nets that keep their
+# wires (eco_keep_routed) and route again (eco_route).
 
 # Master of every instance, by name
 proc eco_cells {block} {
@@ -120,7 +121,8 @@ proc eco_route {block options report log_stem attempts} {
     set attempt 1
     while 1 {
         set log ${log_stem}_$attempt.log
-        if {![catch {tee -file $log {detailed_route {*}$options -output_drc $report -verbose 1}} message]} {
+        set command [list detailed_route {*}$options -output_drc $report -verbose 1]
+        if {![catch {tee -file $log $command} message]} {
             return $attempt
         }
         set file [open $log]
@@ -140,4 +142,23 @@ proc eco_route {block options report log_stem attempts} {
         }
         incr attempt
     }
+}
+
+# The routed database keeps every net's global-route guides, and the
+# incremental global route adds the rerouted nets'. The detailed router
+# routes every net that has guides, over the wires that are left: in the
+# partition's first ECO it read 538,963 guides and stood at 592,143
+# violations at 40% of its first pass. The nets that keep their wires lose
+# their guides, so that only the unrouted nets are routed. Returns the
+# number of nets that keep their wires.
+proc eco_keep_routed {block} {
+    set kept 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} {
+            $net clearGuides
+            incr kept
+        }
+    }
+    return $kept
 }

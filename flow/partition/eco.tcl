@@ -54,6 +54,7 @@ puts "ECO: $cells cells added or resized, $neighbours cells beside them, $nets n
 
 # The SRAM pin corners stay congested; the detailed router resolves what is left.
 global_route -end_incremental -allow_congestion
+puts "ECO: [eco_keep_routed $block] nets keep their wires and lose their guides"
 
 global_connect
 set open_pins [count_open_supply_pins]

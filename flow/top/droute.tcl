@@ -21,7 +21,17 @@ read_db $out_dir/5_groute.odb
 # router takes its layers from set_routing_layers; its own layer options
 # are refused (DRT-0509).
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route \
+
+# DROUTE_END_ITER bounds the router's passes. Once few violations are left,
+# the router turns to its stubborn-tiles passes, which have no bound of their
+# own: in the first full route of the top, the ninth pass held 41
+# violations flat, grew from 7 to 22 GB and had not ended after ten
+# minutes, where the passes before it took seconds.
+set passes {}
+if {[info exists ::env(DROUTE_END_ITER)]} {
+    set passes [list -droute_end_iter $::env(DROUTE_END_ITER)]
+}
+detailed_route {*}$passes \
     -output_drc $out_dir/reports/5_route_drc.rpt \
     -verbose 1
 

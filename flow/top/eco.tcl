@@ -27,6 +27,9 @@ set ::clock_tree_built 1
 read_flow_constraints
 set_dont_use $flow_dont_use
 set_propagated_clock [all_clocks]
+# repair_design sizes its wire buffers from the wire estimate (RSZ-0089 without one)
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer M5
 
 set report $out_dir/reports/5_eco.txt
 file delete $report
@@ -66,6 +69,7 @@ set changed [eco_legalize $block $before {27 40}]
 lassign [eco_unroute $block $changed $eco_neighbour_reach_um] cells neighbours nets
 puts "ECO: $cells cells added or resized, $neighbours cells beside them, $nets nets routed again"
 global_route -end_incremental -allow_congestion
+puts "ECO: [eco_keep_routed $block] nets keep their wires and lose their guides"
 
 global_connect
 if {[count_open_supply_pins] > 0} {
@@ -76,9 +80,14 @@ if {[count_open_supply_pins] > 0} {
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# DROUTE_END_ITER bounds the router's passes, as in flow/top/droute.tcl.
 set_routing_layers -signal M2-M7 -clock M4-M7
+set passes {}
+if {[info exists ::env(DROUTE_END_ITER)]} {
+    set passes [list -droute_end_iter $::env(DROUTE_END_ITER)]
+}
 if {[llength $changed] > 0} {
-    set attempts [eco_route $block {} $out_dir/reports/5_eco_drc.rpt $out_dir/logs/5_eco_route \
+    set attempts [eco_route $block $passes $out_dir/reports/5_eco_drc.rpt $out_dir/logs/5_eco_route \
         $eco_route_attempts]
     puts "ECO: detailed route done in $attempts attempt(s)"
 }

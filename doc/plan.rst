@@ -340,9 +340,9 @@ tracks of the lane region, about 16% of them after the M7 straps (est.).
 
 The RTL is frozen at its state of commit ``f1ad41e``, the last commit that
 changed ``rtl/``. The runs of the first full pass (the partition's clock
-tree, routing, GDS and sign-off run; the top's clock tree and routes) called
-for no RTL change: their misses are slack on long nets, slew, routing and
-the clock tree, which the back end repairs.
+tree, routing, GDS and sign-off runs; the top's clock tree, routes, GDS
+and sign-off run) called for no RTL change: their misses are slack on long
+nets, slew, routing and the clock tree, which the back end repairs.
 The outline that 52% partition utilization gives with this RTL is the one
 derived in section 2.2, and the die the one of section 2.3:
 

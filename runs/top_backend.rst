@@ -1,0 +1,244 @@
+.. ============================================================================
+.. top_backend.rst : top level from placement to GDS on the routed partition
+.. ============================================================================
+
+======================================================
+Top level on the routed partition's views, first pass
+======================================================
+
+1. Runs
+=======
+
+The top was built again from its floorplan with ``make top-groute
+TOP_PARTITION_VIEWS=build/partition_noeco``: the abstract LEF and the slow
+and fast Liberty views of the partition written from its routed database
+(partition_signoff_1, each corner in a session of its own). The earlier top
+runs (top_scan_1 to top_groute_3) had used the placed partition's views,
+whose clock pin carries the unbuffered clock net (1,429 fF). The RTL is that
+of commit ``f1ad41e``; the flow scripts are those of the commits named in
+``runs/runs.csv``. Figures are at the slow corner (setup) and the fast
+corner (hold), with the flow's parasitics as named.
+
+==============  ==============  =========================================================
+Run             Stage           Result
+==============  ==============  =========================================================
+top_cts_2       clock tree      partition pins 218.8 to 222.6 ps, registers 458 to 493 ps
+top_repair_2    repair          setup +10.2 ps, hold +6.0 / +5.9 ps, hold cells 7.3%
+top_groute_4    global route    63 overflows; setup -581.1 ps after repair
+top_place_4     placement       61 port buffers beside far inputs; setup +106.0 ps
+top_groute_5    global route    45 overflows; setup -141.9 ps after repair, hold -42.4 ps
+top_droute_2    detailed route  41 violations after 9 passes (bounded), 676,266 um
+top_eco_1       ECO             repair to hold +6.1 ps; detailed route stopped
+top_final_1     fill, GDS       extracted setup +93.6 ps, hold -57.6 / -61.4 ps
+top_signoff_1   sign-off        20 passed, 8 failed, levels open
+==============  ==============  =========================================================
+
+top_cts_2, top_repair_2 and top_groute_4 are the first chain (``make
+top-groute`` at commit ``024b563``). top_place_4 to top_groute_5 are the
+second, with the port buffers of section 3; their tree and repair figures
+equal the first chain's within 0.1 ps.
+
+2. Clock tree
+=============
+
+The tree (``flow/top/cts.tcl``) drives the four partition clock pins at
+218.8, 222.3, 222.6 and 218.9 ps (slow corner, placement parasitics), and
+the partitions' views add their own insertion, so that the partitions'
+registers and the band's registers meet near 476 ps. The band's 5,678
+registers arrive between 458.3 and 492.6 ps (mean 476.2), the top-side
+boundary registers of P0 and P3 between 475.1 and 491.1 ps. The tree has
+615 buffers (124.5 um2), 32 of them padding.
+
+The four LLR SRAM clock pins arrive 29.6, 41.4, 42.3 and 46.1 ps before the
+band's register mean (DR-1 asks for 30 to 40 ps): three of the four lie
+outside the window, by up to 6.1 ps, after the script's padding and sizing.
+At the fast corner the leads are 11.5 to 15.0 ps. This stands as a miss of
+the insertion budget.
+
+After the tree, setup was -101.9 ps and hold -78.3 ps (slow) and -52.9 ps
+(fast). Setup repair and hold repair with a 6 ps margin left +10.2 ps of
+setup and +6.0 / +5.9 ps of hold after legalization. The hold cells number
+3,580 (365.4 um2, 7.3% of 5,028 um2 of cells, against a limit of 10%), and
+5.9% of the cells are SLVT. On the placed partition's views (top_repair_1)
+the same stage had needed 8,285 hold cells (15.3%).
+
+3. Global route and the input ports
+===================================
+
+The first chain's global route (top_groute_4, 25 minutes, 30 congestion
+rounds) left 63 overflowing gcells (M6 46, M4 16, M2 1), all in the band's
+west end between the ports and the even-bank SRAMs (x = 0 to 60 um,
+y = 160 to 270 um). Setup read -814.7 ps on global-route parasitics and
+-581.1 ps after the stage's repair, on the vector load inputs::
+
+     1   86.0   74.7  684.2 2020.0 v vld_data[492] (in)
+     2    9.7  109.7  207.2 2227.2 v wire1839/Y (BUFx12f_ASAP7_75t_SL)
+
+The port ``vld_data[492]`` at x = 0 drove its only load, a buffer at
+x = 150.4 um, through 86 fF of wire. Of the 621 input ports, 61 had their
+nearest load more than 20 um away, 54 of them 120 to 160 um away.
+``buffer_ports`` skips a port whose only load is already a buffer, and the
+buffers that timing-driven placement had put on those nets stood next to
+their far loads. ``flow/top/place.tcl`` now puts a BUFx4 beside the pin of
+every input whose nearest load lies beyond 20 um, before ``repair_design``.
+
+The budget's reference is a register clock pin at the mean arrival, found
+when the SDC is read. In top_groute_4 it was ``u_intake.head[12]``, behind
+the intake's head clock gate, whose output net read 22.2 fF on global-route
+parasitics (154 ps of gate delay, 350 ps of slew), so the reference itself
+moved 250 ps late and every input budget with it. In top_groute_5 the same
+net reads 6.1 fF and the reference 545 ps.
+
+With the port buffers (top_groute_5) the global route left 45 overflowing
+gcells (M6 23, M4 22), the repair reached -141.9 ps (TNS -1,373 ps) and hold
+read -42.4 ps (slow) and -38.0 ps (fast) on global-route parasitics, hold
+having been repaired on placement parasitics. The worst path is still a
+vector load input: the port buffer, sized up to BUFx16f, drives 87 fF of
+wire to the buffer beside the register (578 ps). ``repair_design`` does not
+split that wire at the placement's wire estimate; a bound on wire length in
+``repair_design`` is the next change at placement, and the ECO stage
+repairs it on extracted parasitics in the meantime.
+
+4. Detailed route
+=================
+
+The detailed route of top_groute_5 (``flow/top/droute.tcl``, 4 threads)
+went from 21,167 violations after its first pass to 4,351, 3,988, 291, 55,
+44, 42, 41 and 41 in passes 1 to 8, in 52 minutes. The router then turned
+to a stubborn-tiles pass, which held the 41 violations, grew from 7 to 22
+GB and had not ended after ten minutes, where the passes before it had
+taken seconds; the run was stopped and repeated with its passes bounded to
+nine (``DROUTE_END_ITER=8``, top_droute_2, 3,137 s), which ended with the
+same 41 violations: 30 shorts and 7 spacing violations on M3, one EOL and
+three EOL keep-out violations on M2. The routed wire is 676,266 um with
+463,138 vias, and ``check_antennas`` found no violation.
+
+5. ECO stage
+============
+
+``flow/top/eco.tcl`` (top_eco_1) read the route with the partition views of
+the bounded partition route. On its extracted parasitics setup read -103.3
+ps (slow) and hold -67.8 ps (slow) and -49.8 ps (fast). Its first attempt
+stopped in ``repair_design`` with RSZ-0089 (no wire resistance to size wire
+buffers by), and the stage now sets the platform's wire estimate. The
+second attempt resized 18 cells for 222 slew misses, left setup at -103.3
+ps, and repaired hold to +6.1 ps with 225 hold cells; 376 cells were added
+or resized, and the nets of those and of the 1,833 cells beside them, 3,156
+nets, were unrouted. The 29,854 nets that kept their wires had their
+guides taken off, and the detailed route read 70,424 guides, but its first
+pass still stood at 705,224 violations at 20%, so it was stopped. The
+partition's ECO had shown the same with every net's guides in place
+(``runs/partition_backend.rst``). The final database is the bounded route,
+``5_eco.odb`` a link to ``5_route.odb``.
+
+6. Final database
+=================
+
+Fill, the final database and netlist, extraction and GDS
+(``make top-final``) ran with the views of the partition's converged route
+(``build/partition_flow``, partition_signoff_3). The flow's own report on
+the extracted parasitics, with one SPEF read for both corners, gives setup
++93.6 ps (slow) and +359.3 ps (fast) and hold -57.6 ps (slow) and -61.4 ps
+(fast); with scan_en held at 0, setup +192.7 ps. The stream-out merged the
+partition's GDS into the top's (190 MB). Routed wire over the near
+partitions, per layer (``reports/near_partition_wires.txt``)::
+
+    layer    u_partition1   u_partition2            die
+    M5            23.0 um         6.4 um     72868.7 um
+    M6           606.7 um       695.9 um    118052.7 um
+    M7         30837.0 um     27849.5 um     76967.0 um
+
+The picture is ``images/top_routed.png``.
+
+7. Own checks on the final views
+================================
+
+``make own-checks`` (own_checks_1) read both final netlists, the top's SPEF
+and the partition's SPEF for each of its four copies, and the final
+databases. Flat setup and hold across both levels, at each mode and corner:
+
+=====  ======  ==========  ===========  =========  ==========  ==================
+Mode   Corner  Setup WNS   Setup TNS    Hold WNS   Hold TNS    Hold in partitions
+=====  ======  ==========  ===========  =========  ==========  ==================
+func   slow    -280.4 ps   -55,381.7    -67.8 ps   -2,972.6    +13.7 ps
+func   fast    -26.5 ps    -74.9        -48.6 ps   -795.0      -5.7 ps
+shift  slow    +6,504.3    0            -67.8 ps   -3,048.5    +13.7 ps
+shift  fast    +6,896.8    0            -48.6 ps   -795.0      -5.7 ps
+=====  ======  ==========  ===========  =========  ==========  ==================
+
+The worst setup path is the partition's own (``u_partition3``, lane 0's
+output-column select to ``result_data[77]``, 404.7 ps on one BUFx2-driven
+net), 44 ps worse flat than in the partition alone; the worst hold path is
+the top's scan path into ``vst_data[171]``.
+
+The insertion table, at the slow corner, midway between early and late
+arrival:
+
+========================================  =====  ==============  ========  =====  ======  ======
+Segment                                   Sinks  Budget (ps)     Earliest  Mean   Latest  Result
+========================================  =====  ==============  ========  =====  ======  ======
+top port to top registers                 6288   500.0 to 540.0  489.7     525.4  593.1   miss
+top port to top SRAM clock pins           4      485.4 to 495.4  467.9     473.8  483.8   miss
+top port to u_partition0 clock pin        1      282.5 to 297.5  255.8     255.8  255.8   miss
+u_partition0 clock pin to its registers   7781   210.0 to 250.0  209.6     220.6  249.2   miss
+top port to u_partition0 SRAM clock pins  2      436.4 to 446.4  441.9     445.0  448.1   miss
+top port to u_partition1 clock pin        1      282.5 to 297.5  254.8     254.8  254.8   miss
+u_partition1 clock pin to its registers   7781   210.0 to 250.0  208.7     219.8  248.3   miss
+top port to u_partition1 SRAM clock pins  2      434.6 to 444.6  440.1     443.2  446.3   miss
+top port to u_partition2 clock pin        1      282.5 to 297.5  246.5     246.5  246.5   miss
+u_partition2 clock pin to its registers   7781   210.0 to 250.0  208.7     219.7  248.2   miss
+top port to u_partition2 SRAM clock pins  2      426.2 to 436.2  431.7     434.8  437.9   miss
+top port to u_partition3 clock pin        1      282.5 to 297.5  233.9     233.9  233.9   miss
+u_partition3 clock pin to its registers   7781   210.0 to 250.0  209.3     220.3  248.9   miss
+top port to u_partition3 SRAM clock pins  2      414.2 to 424.2  419.8     422.9  426.0   miss
+top port to any sink                      37428  at most 595.0   233.9     477.5  593.1   met
+========================================  =====  ==============  ========  =====  ======  ======
+
+Every segment misses its window: the top's registers spread from 489.7 to
+593.1 ps, its SRAM clock pins lead their mean by 42 to 58 ps, the partition
+clock pins are reached 27 to 49 ps early, and inside the partitions the
+registers start 1.3 ps before the 210 ps floor. The skew over all 37,412
+registers of both levels is 149.9 ps at the slow corner (limit 100 ps) and
+72.1 ps at the fast corner. Utilization (plan's definition) is 62.6% in the
+partition and 25.5% at the top; hold cells are 5.05% of the partition's
+cell area and 7.06% of the top's; SLVT cells are 23.0% and 6.1% of the
+cells.
+
+8. Sign-off run
+===============
+
+``signoff run signoff/bearberry_fec.toml -j 10 --record`` (top_signoff_1, 35
+minutes, most of it DRC over 207 windows of the merged GDS) read the final
+database, the GDS with the partition's layout and the views of the
+partition's converged route. Its verdict line was::
+
+    SIGNOFF FAIL bearberry_fec (not signed off): 20 passed; failed: equiv, rtl, structure, routing, lvs, slack, clocks, electrical; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+DRC, IR drop, power (154 mW), bench, coverage, mutants, gate simulation,
+crossings, grid, placement, macros and the constraint checks passed.
+
+===========  ==========================================================  ===========================
+Check        Figure                                                      Now
+===========  ==========================================================  ===========================
+structure    22 constant status bits, 38 unread op_data bits             listed under [[allow]]
+equiv, rtl   16 partition scan inputs differ from the netlists           held low under [[inserted]]
+routing      41 router violations                                        pending
+lvs          2 shorts, VDD and VSS to signal nets on M3                  pending
+slack        setup -104 ps (10 endpoints), hold -67.8 ps (66 endpoints)  pending
+electrical   471 pins over slew (worst 1.45 ns), 3 over capacitance      pending
+clocks       port skew 67.6 ps against 58.8 at SS                        pending
+levels       the partition's report says OPEN                            listed at the partition
+===========  ==========================================================  ===========================
+
+The constant outputs are status bits 15:5 and 31:21, reserved and 0 in the
+interface's status table (section 6), and the unread inputs the op_data bits
+outside every field of its operation table (section 4). The partitions'
+scan inputs are tied low in the synthesized netlist and carry the top's
+chains in the final one; the comparison now holds them low, as it holds
+scan_en. With these entries ``--only structure,equiv`` and ``--only rtl``
+passed on the same databases (``build/signoff_top_structure`` and
+``build/signoff_top_rtl``); the whole run has not been repeated.
+
+The scan shift simulation of the final netlists (``make scan-sim``) shifted
+every bit through the top's 8 chains (37,412 flops) and the partition's 4
+chains (7,781 flops).

@@ -10,26 +10,35 @@ SRAMs each) and four LLR SRAMs at the top.
 
 ![fec_partition routed](runs/images/partition_routed.png)
 
-*`fec_partition` after its first detailed-routing pass and fill (run
-partition_signoff_1): the two message SRAMs in the north corners, the 16
+*`fec_partition` after its detailed route to no violation and fill (run
+partition_signoff_3): the two message SRAMs in the north corners, the 16
 lane slices between them, pins on the south edge.*
+
+![bearberry_fec routed](runs/images/top_routed.png)
+
+*`bearberry_fec` after its detailed route (run top_signoff_1): four
+partitions, the LLR SRAM band between P1 and P2, every port on the west
+edge.*
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model and the
-testbench are complete. The partition has been taken through clock tree,
-global and detailed routing, fill and GDS, and `signoff` has been run on it
-whole; the result is dirty, as a first pass is expected to be, and every
-miss stands in `signoff/pending`. Bench, coverage, mutants, gate
-simulation, equivalence, crossings, constraints, placement, grid, power and
-IR drop passed there. The top has its scan chains, clock tree
-and repair, built on the placed partition's views, and a global route (49
-overflows after 30 rounds, top_groute_3), but no detailed route yet. The RTL and
-bench figures come from commit `0359e88`, whose RTL is that of `ca610f8`;
-the flow figures come from the runs named in the table, whose commits
-`runs/runs.csv` lists (a trailing + marks a working tree with uncommitted
-scripts). Every figure that rests on the typical-only SRAM model or on a
-partition abstract is an estimate.
+The design is **not signed off**. The RTL is frozen (commit `f1ad41e`, plan
+section 2.8). Both levels have been taken through scan, clock tree, global
+and detailed routing, fill and GDS, and `signoff` has been run whole on
+each level in both modes. The partition routes to no violation, and its
+DRC and LVS (metal traced to the cells' pins) pass; its misses are setup
+and hold slack, slew on long nets and one clock pin's slew, each in
+`signoff/pending`. The top's detailed route was bounded to nine passes and
+leaves 41 router violations. The ECO stage, which is to repair slack and
+slew on the routed databases, does not work yet at either level: its
+detailed route reroutes the whole design over the wires that are left
+(section "What is open" below). The RTL and bench figures come from commit
+`0359e88`, whose RTL is that of `f1ad41e`; the flow figures come from the
+runs named in the table, whose commits `runs/runs.csv` lists (this
+session's back-end runs: the working tree of `8a60bca`, its scripts
+committed as `8175ab6`). Every figure
+that rests on the typical-only SRAM model or on a partition abstract is an
+estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -42,55 +51,102 @@ partition abstract is an estimate.
 | Partition cells at first synthesis | estimate 20,000 | 45,277 | partition_trial_4 |
 | Top cells at first synthesis | estimate 17,000 | 23,884 | top_synthesis_1 |
 | Partition utilization after global placement | 52% | 52.5% | partition_trial_4 |
-| Partition setup and hold, extracted (SS, FF) | no violation | -237.2 ps setup (98 endpoints), -10.9 ps hold | partition_signoff_1 |
-| Partition slew and capacitance | Liberty limits | 183 pins over slew, 1 over capacitance | partition_signoff_1 |
-| Partition routing, DRC, LVS | no violation | 24,680 router violations, about 450 DRC markers, 1,267 shorts | partition_signoff_1 |
-| Partition sign-off checks | all pass | 20 of 34 passed, 8 failed, 6 not applicable | partition_signoff_1 |
-| Partition power and static IR drop | IR at most 1% | 27.8 mW, IR passed | partition_signoff_1 |
+| Partition routing | no violation | 0 router violations after 8 passes (2 h 59 min), 357,008 um | partition_droute_2 |
+| Partition DRC and LVS | no violation | both passed | partition_signoff_3 |
+| Partition setup and hold, extracted (SS, FF) | no violation | -236 ps setup (98 endpoints), -5.7 ps hold (8 endpoints) | partition_signoff_3 |
+| Partition slew and capacitance | Liberty limits | 178 pins over slew, 1 over capacitance | partition_signoff_3 |
+| Partition clock slew at TT | at most 60 ps | 67.8 ps at one pin | partition_signoff_3 |
+| Partition sign-off checks | all pass | SIGNOFF OPEN: 25 passed, 6 not applicable; open (pending): slack, clocks, electrical | partition_signoff_3 |
+| Partition power and static IR drop | IR at most 1% | 27.7 mW, IR passed | partition_signoff_3 |
 | Partition insertion, clock pin to registers | 210 to 250 ps | 231 to 259 ps (estimate, placement parasitics) | partition_cts_2 |
 | Partition SRAM clock pins | 30 to 40 ps before the register mean | 31.2 and 34.3 ps | partition_cts_2 |
-| Hold cells, partition | under 10% of cell area | 5.05% (4,117 cells) | partition_signoff_1 database, `scripts/hold_buffer_area.tcl` |
-| SLVT share, partition | at most 32% | 23.0% of 50,389 cells | partition_signoff_1 database, `scripts/slvt_share.tcl` |
-| Partition utilization, routed | reported | 62.6% | partition_signoff_1 database, `scripts/utilization.tcl` |
-| Scan shift, partition | every chain shifts | 4 chains, 7,781 flops, every bit arrived | `make scan-sim-partition` on the routed netlist |
-| Top global-route overflow (DR-8) | 0 | 0 on the placed top, 49 after scan, tree and hold repair | top_groute_m8, top_groute_3 |
-| Top setup WNS after placement (SS) | at least -59 ps | +73.9 ps (+134.3 ps with scan_en held) | top_place_3 |
-| Top insertion, skew, hold cells | spec section 6 | not measured on final views | |
-| Flat setup and hold, both levels | no violation | not run (no routed top) | |
+| Scan shift, final netlists | every chain shifts | partition 4 chains (7,781 flops), top 8 chains (37,412 flops), every bit arrived | `make scan-sim` on the final netlists |
+| Top clock tree, partition clock pins | balanced | 218.8 to 222.6 ps; registers 458 to 493 ps (slow, placement parasitics) | top_cts_2 |
+| Top SRAM clock pins | 30 to 40 ps before the register mean | 29.6, 41.4, 42.3 and 46.1 ps (three outside) | top_cts_2 |
+| Top global-route overflow (DR-8) | 0 | 45 gcells (M6 23, M4 22) | top_groute_5 |
+| Top routing | no violation | 41 router violations after 9 passes (bound), 676,266 um | top_droute_2 |
+| Top setup and hold, extracted (flow) | no violation | setup +93.6 ps, hold -57.6 ps (slow) and -61.4 ps (fast), flow report | top_final_1 |
+| Top sign-off checks | all pass | SIGNOFF FAIL: 20 passed, 8 failed, levels open; structure, equiv and rtl then passed in `--only` runs on the same databases, with the spare bits and scan inputs declared | top_signoff_1 |
+| Top DRC, power and IR drop | DRC clean, IR at most 1% | DRC passed (207 windows), 154 mW, IR passed | top_signoff_1 |
+| Top LVS | no short | 2 shorts (VDD and VSS to signal nets on M3) | top_signoff_1 |
+| Flat setup and hold, both levels (`make own-checks`) | no violation | func: setup -280.4 ps (SS), -26.5 ps (FF); hold -67.8 ps (SS), -48.6 ps (FF); shift: hold -67.8 / -48.6 ps | own_checks_1 |
+| Clock insertion against the plan's budgets | every segment | every segment misses its window (table in `runs/top_backend.rst`); top port to any sink at most 593.1 ps against 595 | own_checks_1 |
+| Skew over all registers of both levels | at most 100 ps | 149.9 ps (SS), 72.1 ps (FF) | own_checks_1 |
+| Utilization, final (plan's definition) | reported | partition 62.6%, top 25.5% | own_checks_1 |
+| Hold cells, final | under 10% of cell area | partition 5.05%, top 7.06% | own_checks_1 |
+| SLVT share, final | at most 32% | partition 23.0%, top 6.1% | own_checks_1 |
 
 The cell counts are 2.3 and 1.4 times the specification's estimates. The
 planned sizes were corrected to the measured counts, and the partition
 outline was derived again from the measured area (211.572 x 82.08 um, die
 223.8 x 447.7 um); nothing was padded or removed to meet an estimate.
 
-The partition's first sign-off run (partition_signoff_1) read the database
-of a detailed route bounded to one pass, before its ECO stage, so that every
-class of violation would show once. The router's violations and the LVS
-shorts come from that bound. The setup misses run through a few long nets
-from lane 0's output-column select. The ECO stage on extracted parasitics
-repaired 670 cells for them, and its detailed route then stopped with
-DRT-1231 (a pin without an access point) on a net it had not touched, so it
-has no result yet. `runs/partition_backend.rst` has the clock
-tree, the global-route detour and the routing figures.
+### Partition
 
-The top routes globally with no overflow once the global router is given M8
-at zero capacity: with M7 as its maximum layer, OpenROAD's global router
-copies a hard macro's obstructions on the layer below onto M7, which closed
-M7 over the partitions (`runs/top_trial_groute.rst`). Its scan chains
-(4,676 or 4,677 flops each, two partition chains and a top segment) and
-clock tree were built on the placed partition's views. Those views give the
-partition clock pin the unbuffered clock net, so the top's tree and its hold
-repair are not meaningful until they are built again on the routed views.
+The partition's detailed route ran with its passes unbounded on 11 threads
+and ended with no violation after eight passes (24,680 violations after the
+first, then 5,388, 4,321, 273, 7, 4, 4 and 0), 2 hours 59 minutes
+(`runs/partition_backend.rst`). Its sign-off run (partition_signoff_3)
+read that route with fill, without the ECO stage. Routing, DRC and LVS
+passed there; setup misses by 236 ps on a few long nets from lane 0's
+output-column select to `result_data`, hold by 5.7 ps on 8 scan-chain
+endpoints, 178 pins exceed the slew limit on long nets, and one register's
+clock pin, 38 um from its leaf buffer, has 67.8 ps of slew at TT. The ECO
+stage repaired these on extracted parasitics (setup -236 to -66 ps, hold to
++6.0 ps, 695 cells), but its detailed route read guides for every net, as
+the database keeps them, and stood at 592,143 violations at 40% of its
+first pass, so it was stopped.
+
+### Top
+
+The top was built again from its floorplan on the routed partition's
+views (`runs/top_backend.rst`). Its tree meets the partition clock pins
+within 4 ps; three of the four LLR SRAM clock pins lead the register mean
+by 41 to 46 ps, outside DR-1's 30 to 40 ps. A buffer now sits beside every
+input whose loads lay over 20 um away (61 vector load and operation ports
+drove up to 160 um of wire from the port), which took global-route setup
+from -581 to -142 ps. The detailed route was bounded to nine passes, since
+the router's stubborn-tiles pass that followed them held 41 violations
+flat and grew from 7 to 22 GB. The top's ECO stage read 70,424 guides for
+the 3,156 nets that it unrouted, after the guides of the nets that kept
+their wires were taken off, and still stood at 705,224 violations at 20% of
+its first pass; it was stopped, and the final database is the bounded
+route. Its whole sign-off run (top_signoff_1, 35 minutes) passed DRC, IR
+drop, power, bench, coverage, mutants, gate simulation, crossings, grid,
+placement and the constraint checks; routing (41 violations), LVS (2 supply
+shorts), slack (setup -104 ps on the vector load inputs, hold -67.8 ps on
+scan paths), slew (471 pins) and one port register's clock skew are in
+`signoff/pending`. Its structure, equiv and rtl failures were the interface's
+spare status and op_data bits and the partitions' scan inputs, which the
+configuration now declares; `--only` runs of those three checks passed on
+the same databases, and the whole run has not been repeated.
+
+### What is open
+
+* The ECO stage's detailed route, at both levels (above). Until it works,
+  slack, slew and hold are repaired only before detailed routing.
+* Partition setup on the output path from lane 0's output-column select,
+  which placement leaves long; slew on long nets; one clock pin 38 um from
+  its leaf buffer (the tree's cluster diameter is 40 um).
+* The top: 41 router violations, the LLR SRAM clock leads, the long input
+  wires beyond the port buffers (a wire-length bound in `repair_design` at
+  placement is the next change), the band's west-end congestion in front of
+  the even-bank SRAMs (45 gcells).
+* Flat timing, the insertion table and the skew across both levels miss
+  (table above): the partition's long output path, the top's hold on scan
+  paths, every insertion segment outside its window, 149.9 ps of skew at
+  SS.
+* Pending rows must be closed by a working ECO stage and a converged top
+  route before `make signoff` from a clean checkout can be recorded.
 
 Known weaknesses: two control mutants survive (a clock-gate reset term of
 one Q buffer entry and a lane enable of a finished-state gate), which no
 output shows, as far as was worked out; the per-lane write-back flags are
 checked only through the sticky status bits, which many lanes set; the
-SRAM pin corners of the partition are congested, which slows the detailed
-router and detours nets; the partition's clock tree puts a BUFx24 root under
-each of its 612 clock gates (2,118 clock buffers, 879 um2); flat timing,
-insertion and skew have run only on interim databases, and the top's scan
-shift only on its stitched trial database; `runs/signoff.csv` has not been recorded.
+partition's clock tree puts a BUFx24 root under each of its 612 clock gates
+(2,118 clock buffers, 879 um2); `runs/signoff.csv` was written by the
+sign-off runs named above on built databases, not by a `make signoff` from
+a clean checkout.
 
 ## Layout of the repository
 
@@ -119,7 +175,7 @@ The test command, which CI runs, is:
 
     make ci
 
-On this machine it passed from a clean checkout of commit `da4ef11` in 16
+On this machine it passed from a clean checkout of commit `8175ab6` in 18
 minutes.
 
 It runs `signoff` on lock, design, bench, coverage and mutants at the top and
@@ -134,10 +190,12 @@ targets:
 | `make cases` | regenerate `tests/cases` from the reference model |
 | `make schedule-sim` | run the schedule simulation on the cases |
 | `make partition-place` | synthesize, scan, floorplan, grid and place `fec_partition` |
-| `make partition-cts`, `-groute`, `-droute`, `-eco`, `-final`, `-gds` | the partition's back-end stages, each from the one before |
+| `make partition-cts`, `-groute`, `-droute`, `-final`, `-gds` | the partition's back-end stages, each from the one before (`DROUTE_END_ITER` bounds the detailed route's passes, `FLOW_THREADS` sets the threads) |
 | `make partition-views` | abstract LEF and one Liberty view per corner of the routed partition |
 | `make partition-placed-views` | the same of the placed partition, for the top's constraint check in CI |
-| `make top-place`, `make top-groute` | the same for `bearberry_fec` with the partition's views |
+| `make partition-eco`, `make top-eco` | repair on extracted parasitics and an incremental detailed route (not yet working, see above) |
+| `make top-place`, `make top-groute`, `make top-droute`, `make top-final` | the same for `bearberry_fec` with the partition's views; `top-final` streams the GDS with the partition's layout |
+| `make signoff` | both levels to GDS and views, `signoff` on each level, the scan shift simulation and the own checks (`SIGNOFF_RECORD=--record` writes `runs/signoff.csv`) |
 | `make scan-sim` | scan shift simulation through every chain of both levels' final netlists |
 | `make own-checks` | flat timing, insertion table, skew, utilization, hold-cell area and SLVT share |
 | `make own-checks-fault`, `make scan-sim-fault` | each own check on a bad input, which must fail |

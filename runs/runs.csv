@@ -37,3 +37,4 @@ top_eco_1,bearberry_fec,eco,-103.3,-456.5,6.1,,705224,,2026-12-21,8a60bca+
 partition_signoff_3,fec_partition,signoff,-236.0,-14090,-5.7,,0,8277,2026-12-21,8a60bca+
 top_final_1,bearberry_fec,final,93.6,0,-61.4,,41,,2026-12-21,8a60bca+
 top_signoff_1,bearberry_fec,signoff,-104.4,,-67.8,,41,5032,2026-12-21,8a60bca+
+top_signoff_2,bearberry_fec,signoff,-104.4,,-67.8,,41,5032,2026-12-21,2bd648d

@@ -31,6 +31,7 @@ top_droute_2    detailed route  41 violations after 9 passes (bounded), 676,266 
 top_eco_1       ECO             repair to hold +6.1 ps; detailed route stopped
 top_final_1     fill, GDS       extracted setup +93.6 ps, hold -57.6 / -61.4 ps
 top_signoff_1   sign-off        20 passed, 8 failed, levels open
+top_signoff_2   sign-off        OPEN: 24 passed, the rest pending
 ==============  ==============  =========================================================
 
 top_cts_2, top_repair_2 and top_groute_4 are the first chain (``make
@@ -236,8 +237,12 @@ outside every field of its operation table (section 4). The partitions'
 scan inputs are tied low in the synthesized netlist and carry the top's
 chains in the final one; the comparison now holds them low, as it holds
 scan_en. With these entries ``--only structure,equiv`` and ``--only rtl``
-passed on the same databases (``build/signoff_top_structure`` and
-``build/signoff_top_rtl``); the whole run has not been repeated.
+passed on the same databases, and a second whole run (top_signoff_2, 37
+minutes, without ``--record``) ended::
+
+    SIGNOFF OPEN bearberry_fec (not signed off): 24 passed; open: routing, lvs, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+with the record check passing against the figures of top_signoff_1.
 
 The scan shift simulation of the final netlists (``make scan-sim``) shifted
 every bit through the top's 8 chains (37,412 flops) and the partition's 4

@@ -16,7 +16,7 @@ lane slices between them, pins on the south edge.*
 
 ![bearberry_fec routed](runs/images/top_routed.png)
 
-*`bearberry_fec` after its detailed route (run top_signoff_1): four
+*`bearberry_fec` after its detailed route (run top_signoff_2): four
 partitions, the LLR SRAM band between P1 and P2, every port on the west
 edge.*
 
@@ -66,7 +66,7 @@ estimate.
 | Top global-route overflow (DR-8) | 0 | 45 gcells (M6 23, M4 22) | top_groute_5 |
 | Top routing | no violation | 41 router violations after 9 passes (bound), 676,266 um | top_droute_2 |
 | Top setup and hold, extracted (flow) | no violation | setup +93.6 ps, hold -57.6 ps (slow) and -61.4 ps (fast), flow report | top_final_1 |
-| Top sign-off checks | all pass | SIGNOFF FAIL: 20 passed, 8 failed, levels open; structure, equiv and rtl then passed in `--only` runs on the same databases, with the spare bits and scan inputs declared | top_signoff_1 |
+| Top sign-off checks | all pass | SIGNOFF OPEN: 24 passed, 4 not applicable; open (pending): routing, lvs, slack, clocks, electrical, and levels (the partition is OPEN) | top_signoff_2 |
 | Top DRC, power and IR drop | DRC clean, IR at most 1% | DRC passed (207 windows), 154 mW, IR passed | top_signoff_1 |
 | Top LVS | no short | 2 shorts (VDD and VSS to signal nets on M3) | top_signoff_1 |
 | Flat setup and hold, both levels (`make own-checks`) | no violation | func: setup -280.4 ps (SS), -26.5 ps (FF); hold -67.8 ps (SS), -48.6 ps (FF); shift: hold -67.8 / -48.6 ps | own_checks_1 |
@@ -118,8 +118,9 @@ shorts), slack (setup -104 ps on the vector load inputs, hold -67.8 ps on
 scan paths), slew (471 pins) and one port register's clock skew are in
 `signoff/pending`. Its structure, equiv and rtl failures were the interface's
 spare status and op_data bits and the partitions' scan inputs, which the
-configuration now declares; `--only` runs of those three checks passed on
-the same databases, and the whole run has not been repeated.
+configuration now declares; a second whole run on the same databases
+(top_signoff_2, 37 minutes) passed those three and ended SIGNOFF OPEN, every
+miss on the pending list.
 
 ### What is open
 

@@ -28,7 +28,7 @@ partition-place:     $(PARTITION_BUILD)/placed.odb
 partition-cts:       $(PARTITION_BUILD)/cts.odb
 partition-groute:    $(PARTITION_BUILD)/groute.odb
 partition-droute:    $(PARTITION_BUILD)/droute.odb
-partition-eco:       $(PARTITION_BUILD)/eco.odb
+partition-eco:       $(PARTITION_BUILD)/eco2.odb
 partition-final:     $(PARTITION_BUILD)/final.odb
 partition-gds:       $(PARTITION_BUILD)/final.gds
 
@@ -44,7 +44,7 @@ $(KIT_LIB_DIR)/.unpacked:
 define run_stage
 	mkdir -p $(PARTITION_BUILD)/logs $(PARTITION_BUILD)/reports
 	set -o pipefail; start=$$(date +%s); \
-	$(1) 2>&1 | tee $(PARTITION_BUILD)/logs/$(2).log; status=$$?; \
+	{ $(1); } 2>&1 | tee $(PARTITION_BUILD)/logs/$(2).log; status=$$?; \
 	echo "stage $(2): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(PARTITION_BUILD)/logs/$(2).log; \
 	exit $$status
 endef
@@ -79,10 +79,46 @@ $(PARTITION_BUILD)/groute.odb: $(call stamp,flow/partition/groute.tcl) $(PARTITI
 $(PARTITION_BUILD)/droute.odb: $(call stamp,flow/partition/droute.tcl) $(PARTITION_BACK) $(PARTITION_BUILD)/groute.odb
 	$(call run_stage,$(OPENROAD) -no_init -exit flow/partition/droute.tcl,droute)
 
-$(PARTITION_BUILD)/eco.odb: $(call stamp,flow/partition/eco.tcl flow/common/eco.tcl) $(PARTITION_BACK) $(PARTITION_SDC) $(PARTITION_BUILD)/droute.odb
+# ECO: repair on the routed database, then a scratch route of the unrouted
+# nets alone with every other wire held, in rounds, spliced into the
+# repaired DEF (flow/common/README.rst, section 3)
+ECO_ROUTE_SCRIPTS := $(call stamp,flow/common/eco_rounds.py flow/common/eco_route.py flow/common/def_splice.py)
+ECO_ROUNDS        := 3
+
+$(PARTITION_BUILD)/eco_placed_input.spef: $(call stamp,flow/common/eco_extract.tcl) $(PARTITION_BUILD)/droute.odb
+	$(call run_stage,ECO_EXTRACT_DB=$(PARTITION_BUILD)/droute.odb ECO_EXTRACT_SPEF=$@ \
+	    $(OPENROAD) -no_init -exit flow/common/eco_extract.tcl,eco_extract)
+
+$(PARTITION_BUILD)/eco_placed.odb $(PARTITION_BUILD)/eco_placed.def &: $(call stamp,flow/partition/eco.tcl flow/common/eco.tcl) $(PARTITION_BACK) $(PARTITION_SDC) $(PARTITION_BUILD)/eco_placed_input.spef
 	$(call run_stage,$(OPENROAD) -no_init -exit flow/partition/eco.tcl,eco)
 
-$(PARTITION_BUILD)/final.odb $(PARTITION_BUILD)/final.def $(PARTITION_BUILD)/final.v $(PARTITION_BUILD)/final.spef &: $(call stamp,flow/partition/finish.tcl) $(PARTITION_BACK) $(PARTITION_SDC) $(PARTITION_BUILD)/eco.odb
+$(PARTITION_BUILD)/eco.def: $(ECO_ROUTE_SCRIPTS) $(PARTITION_BUILD)/eco_placed.def
+	$(call run_stage,ECO_DRC=$(PARTITION_BUILD)/reports/eco_drc.rpt \
+	    ECO_SETUP="set_routing_layers -signal M2-M6 -clock M4-M6" OPENROAD=$(OPENROAD) \
+	    $(PYTHON) flow/common/eco_rounds.py $(PARTITION_BUILD)/eco_placed $@ $(ECO_ROUNDS),eco_route)
+
+$(PARTITION_BUILD)/eco.odb: $(call stamp,flow/common/eco_load.tcl) $(PARTITION_BUILD)/eco.def
+	$(call run_stage,ECO_STEM=$(PARTITION_BUILD)/eco_placed ECO_DEF=$(PARTITION_BUILD)/eco.def ECO_ODB=$@ \
+	    $(OPENROAD) -no_init -exit flow/common/eco_load.tcl,eco_load)
+
+# Second ECO pass on the first's database, extracted as a whole
+$(PARTITION_BUILD)/eco2_placed_input.spef: $(call stamp,flow/common/eco_extract.tcl) $(PARTITION_BUILD)/eco.odb
+	$(call run_stage,ECO_EXTRACT_DB=$(PARTITION_BUILD)/eco.odb ECO_EXTRACT_SPEF=$@ \
+	    $(OPENROAD) -no_init -exit flow/common/eco_extract.tcl,eco2_extract)
+
+$(PARTITION_BUILD)/eco2_placed.odb $(PARTITION_BUILD)/eco2_placed.def &: $(call stamp,flow/partition/eco.tcl flow/common/eco.tcl) $(PARTITION_BACK) $(PARTITION_SDC) $(PARTITION_BUILD)/eco2_placed_input.spef
+	$(call run_stage,ECO_PASS=2 $(OPENROAD) -no_init -exit flow/partition/eco.tcl,eco2)
+
+$(PARTITION_BUILD)/eco2.def: $(ECO_ROUTE_SCRIPTS) $(PARTITION_BUILD)/eco2_placed.def
+	$(call run_stage,ECO_DRC=$(PARTITION_BUILD)/reports/eco2_drc.rpt \
+	    ECO_SETUP="set_routing_layers -signal M2-M6 -clock M4-M6" OPENROAD=$(OPENROAD) \
+	    $(PYTHON) flow/common/eco_rounds.py $(PARTITION_BUILD)/eco2_placed $@ $(ECO_ROUNDS),eco2_route)
+
+$(PARTITION_BUILD)/eco2.odb: $(call stamp,flow/common/eco_load.tcl) $(PARTITION_BUILD)/eco2.def
+	$(call run_stage,ECO_STEM=$(PARTITION_BUILD)/eco2_placed ECO_DEF=$(PARTITION_BUILD)/eco2.def ECO_ODB=$@ \
+	    $(OPENROAD) -no_init -exit flow/common/eco_load.tcl,eco2_load)
+
+$(PARTITION_BUILD)/final.odb $(PARTITION_BUILD)/final.def $(PARTITION_BUILD)/final.v $(PARTITION_BUILD)/final.spef &: $(call stamp,flow/partition/finish.tcl) $(PARTITION_BACK) $(PARTITION_SDC) $(PARTITION_BUILD)/eco2.odb
 	$(call run_stage,$(OPENROAD) -no_init -exit flow/partition/finish.tcl,finish)
 
 $(PARTITION_BUILD)/final.gds: $(call stamp,mk/gds.mk) $(PARTITION_BUILD)/final.def

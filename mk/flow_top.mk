@@ -41,7 +41,7 @@ top-final:     $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/reports/near_partition_wire
 define top_stage
 	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	set -o pipefail; start=$$(date +%s); \
-	$(1) 2>&1 | tee $(TOP_BUILD)/logs/$(2).log; status=$$?; \
+	{ $(1); } 2>&1 | tee $(TOP_BUILD)/logs/$(2).log; status=$$?; \
 	echo "stage $(2): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(TOP_BUILD)/logs/$(2).log; \
 	exit $$status
 endef
@@ -75,22 +75,31 @@ $(TOP_BUILD)/5_groute.odb: $(call stamp,flow/top/groute.tcl flow/top/images.tcl 
 $(TOP_BUILD)/5_route.odb: $(call stamp,flow/top/droute.tcl) $(TOP_COMMON) $(TOP_BUILD)/5_groute.odb
 	$(call top_stage,$(OPENROAD) -no_init -exit flow/top/droute.tcl,5_route)
 
-# Timing repair on the routed database, extracted
-$(TOP_BUILD)/5_eco.odb: $(call stamp,flow/top/eco.tcl flow/common/eco.tcl flow/common/hold.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_BUILD)/5_route.odb
+# Timing repair on the routed database, extracted, on the partition's final
+# views; then a scratch route of the unrouted nets alone with every other
+# wire held, in rounds, spliced into the repaired DEF
+$(TOP_BUILD)/5_eco_input.spef: $(call stamp,flow/common/eco_extract.tcl) $(TOP_BUILD)/5_route.odb
+	$(call top_stage,ECO_EXTRACT_DB=$(TOP_BUILD)/5_route.odb ECO_EXTRACT_SPEF=$@ \
+	    $(OPENROAD) -no_init -exit flow/common/eco_extract.tcl,5_eco_extract)
+
+$(TOP_BUILD)/5_eco_placed.odb $(TOP_BUILD)/5_eco_placed.def &: $(call stamp,flow/top/eco.tcl flow/common/eco.tcl flow/common/hold.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_VIEWS_ALL) $(TOP_BUILD)/5_eco_input.spef
 	$(call top_stage,$(OPENROAD) -no_init -exit flow/top/eco.tcl,5_eco)
+
+$(TOP_BUILD)/5_eco.def: $(ECO_ROUTE_SCRIPTS) $(TOP_BUILD)/5_eco_placed.def
+	$(call top_stage,ECO_DRC=$(TOP_BUILD)/reports/5_eco_drc.rpt \
+	    ECO_SETUP="set_routing_layers -signal M2-M7 -clock M4-M7" OPENROAD=$(OPENROAD) \
+	    $(PYTHON) flow/common/eco_rounds.py $(TOP_BUILD)/5_eco_placed $@ $(ECO_ROUNDS),5_eco_route)
+
+$(TOP_BUILD)/5_eco.odb: $(call stamp,flow/common/eco_load.tcl) $(TOP_BUILD)/5_eco.def
+	$(call top_stage,ECO_STEM=$(TOP_BUILD)/5_eco_placed ECO_DEF=$(TOP_BUILD)/5_eco.def ECO_ODB=$@ \
+	    $(OPENROAD) -no_init -exit flow/common/eco_load.tcl,5_eco_load)
 
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef &: $(call stamp,flow/top/finish.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_BUILD)/5_eco.odb
 	$(call top_stage,$(OPENROAD) -no_init -exit flow/top/finish.tcl,6_final)
 
 # Stream-out with the partition's own layout; only the SRAM model has none.
 # The technology file names the LEFs relative to the DEF's folder.
-TOP_GDS_STREAM = $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_LYT) \
-    --output $(TOP_BUILD)/klayout.lyt --lef-files $(KIT_LEFS) $(TOP_PARTITION_LEF) \
-    --reference-dir $(TOP_BUILD) && \
-    GDS_ALLOW_EMPTY='fakeram7_64x256' $(KLAYOUT) -zz -rd design_name=bearberry_fec \
-    -rd in_def=$(TOP_BUILD)/6_final.def -rd in_files="$(KIT_GDS) $(TOP_PARTITION_GDS)" \
-    -rd seal_file="" -rd out_file=$(TOP_BUILD)/6_final.gds -rd tech_file=$(TOP_BUILD)/klayout.lyt \
-    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py
+TOP_GDS_STREAM = $(call stream_gds,bearberry_fec,$(TOP_BUILD)/6_final.def,$(TOP_PARTITION_LEF),$(TOP_PARTITION_GDS),$(TOP_BUILD)/6_final.gds)
 
 $(TOP_BUILD)/6_final.gds: $(call stamp,mk/gds.mk) $(TOP_BUILD)/6_final.def $(TOP_PARTITION_LEF) $(TOP_PARTITION_GDS)
 	$(call top_stage,$(TOP_GDS_STREAM),6_gds)

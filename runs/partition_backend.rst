@@ -250,11 +250,102 @@ The route is taken on to fill, GDS, views and sign-off without the ECO
 (``eco.odb`` a link to ``droute.odb``), and the ECO's detailed route has to
 be given guides for the rerouted nets alone.
 
-7. Open
+7. ECO stage
+============
+
+The router routes again every net that it reads with a guide, and in its
+workers' first pass every routed net as well: started on the routed
+database with the kept nets' guides removed, the top's ECO still stood at
+705,224 violations at 20% of its first pass. The ECO stage therefore routes
+in a scratch session (``flow/common/eco_route.py``): the repaired
+database's DEF is read, every routed signal net is made special with its
+wire copied into special boxes and vias, so that the router keeps it as a
+fixed shape, and only the unrouted nets are routed with their guides.
+``def_splice.py`` puts their wiring into the repaired DEF, which
+``eco_load.tcl`` reads into ``eco.odb``. ``eco_rounds.py`` runs the route
+in rounds of at most 8 passes; the nets that a round's violations name,
+held ones included, lose their wires and are routed in the next round
+(section 3 of ``flow/common/README.rst``). A test with 9 nets unrouted by
+hand routed them to no violation in 112 s on 8 threads.
+
+The runs on the converged route (partition_droute_2) are listed in the
+following table.
+
+=================  ==========================================================  ===================
+Run                What was routed                                             Result
+=================  ==========================================================  ===================
+partition_eco_4    1,022 changed cells, the 8,170 cells within 0.5 um:         6 violations from
+                   13,263 nets; passes 19,565, 5,450, 4,256, 136 (pass 4),     pass 11 to 21,
+                   53, 33, then 10 and 6                                       stopped
+partition_eco_5    the 1,022 changed cells alone: 1,956 nets; round 1:         0 violations,
+                   5,515, 780, 535, 154, 126, 113, 110, 103 (19.6 min,         35 min
+                   12 threads); round 2, the 187 nets that those name:
+                   1,062, 165, 87, 20, 19, 19, 0 (15.3 min)
+partition_eco_6    second pass on partition_eco_5's database: 178 changed      0 violations,
+                   cells, 440 nets (207 with their pins' box as guide);        37 min
+                   round 1: 1,721, 218, 101, 20, 13, 13, 4, 4 (28 min,
+                   5 threads); round 2, 7 nets: 142, 25, 9, 3, 0 (9.3 min)
+=================  ==========================================================  ===================
+
+partition_eco_5 read setup -236.0 ps (TNS -14,174 ps) and hold -4.7 ps on
+its extracted parasitics. ``repair_design -max_wire_length 50`` buffered
+659 long wires and the 40 nets over slew with 762 buffers (the placement's
+buffers had driven nets of 100 um on M2 and M3: net5373 from x = 154 um to
+loads at 41 to 62 um, 0.36 ns of wire); setup repair resized 5 cells and
+hold repair added 253 hold cells. The leaf buffer of the register whose
+clock pin read 67.8 ps of slew at TT, ``clkbuf_leaf_6_clk_regs``, went
+from BUFx8 to BUFx12f. After fill the flow's extracted report read setup
+-38.9 ps (26 endpoints, TNS -374.3 ps) and hold +2.1 ps, and a sign-off
+run on that database (stopped after its timing checks) read the same setup
+and 18 pins over slew at SS (worst 0.43 ns): the first pass repairs with
+estimated parasitics for the nets that it makes, and the worst path ran
+through two of its wire buffers. The second pass (partition_eco_6) reads
+the first's database, extracted as a whole: ``repair_design`` buffered 62
+long wires and 6 slew misses, setup repair resized 77 cells and cloned 6
+(+20.0 ps estimated), and hold repair added 37 hold cells. A database read
+from DEF has no guides, and the incremental global route gives guides only
+to the nets that it routes again, so 207 nets of resized cells get one
+guide on each layer, the box of their pins grown by a gcell.
+
+The second pass's first attempt at round 2 stopped: 4 of its 7 nets, held
+nets that round 1's violations named, had no guides in a database read from
+DEF. ``eco_route.py`` now gives such a net its pins' box as guide, and
+round 2 was run by hand with the same files. After fill the flow's
+extracted report read setup +5.2 ps and hold +5.7 ps, TNS 0.
+
+A sign-off run on that database (partition_signoff_4, 25 minutes) passed
+slack (the pending row for it had nothing left to hold), IR drop, power,
+equivalence and the rest of the logic checks, but failed routing (875
+corner-spacing violations on M2, 4,686 on M3, 1,285 on M4), DRC (11,192
+V1 enclosures by M2, 1,121 M3 and 256 M2 corner spacings) and LVS (14 M2
+wire ends of the database missing from the GDS), where partition_signoff_3
+on the router's own database had passed all three. The repair sessions had
+extracted before writing their DEF, and extraction orders the wires in
+memory: the DEF then carries paths with points such as ``( 63840 * )
+( 63837 * 0 )`` in place of the router's separate segments. A DEF written
+from ``droute.odb`` and read back gave the same 1,154,843 wire shapes and
+vias, net by net, as the database; only the ordered wires differ. The ECO's
+repair session now reads a SPEF written by a session of its own
+(``flow/common/eco_extract.tcl``) and never extracts, and both passes were
+run again (partition_eco_7 and partition_eco_8).
+
+The same run read 30 pins over slew at SS (worst 0.428 ns), on nets of
+OAI22x1 drivers with 2 or 3 loads and one BUFx10 with 62. ``repair_design``
+on that database's SPEF found 7 such nets and changed none of them: it
+reads no wire estimate for a net annotated from a SPEF. The second pass
+therefore puts a BUFx6f beside the driver of each net still over slew,
+taking all of its loads (``eco_buffer_slew``, made in the database since
+``insert_buffer`` stopped with signal 11 on such a net).
+
+The runs again with the extraction in its own session are partition_eco_7
+and partition_eco_8 (this section is completed with their figures when
+they end).
+
+8. Open
 =======
 
 * The SRAM pin corners are congested. A wider halo on the pin side of the
   SRAMs, or a partial placement blockage there, is the next floorplan change.
 * The tree's root buffer under every clock gate costs area and insertion.
-* The detailed route to convergence, the ECO stage's result and a second
-  sign-off run; the views of that database then go to the top.
+* The placement's ``repair_design`` has no wire-length bound, so the ECO
+  buffers hundreds of long wires on the routed database.

@@ -38,3 +38,7 @@ partition_signoff_3,fec_partition,signoff,-236.0,-14090,-5.7,,0,8277,2026-12-21,
 top_final_1,bearberry_fec,final,93.6,0,-61.4,,41,,2026-12-21,8a60bca+
 top_signoff_1,bearberry_fec,signoff,-104.4,,-67.8,,41,5032,2026-12-21,8a60bca+
 top_signoff_2,bearberry_fec,signoff,-104.4,,-67.8,,41,5032,2026-12-21,2bd648d
+partition_eco_4,fec_partition,eco,21.0,0,6.0,,6,,2026-12-21,bfd5067+
+partition_eco_5,fec_partition,eco,-38.9,-374.3,2.1,,0,,2026-12-21,bfd5067+
+partition_eco_6,fec_partition,eco,5.2,0,5.7,,0,,2026-12-21,bfd5067+
+partition_signoff_4,fec_partition,signoff,5.2,,3.4,,24460,8390,2026-12-21,bfd5067+

@@ -7,8 +7,13 @@
 # (eco_cells), start an incremental global route, repair, lock the cells
 # that did not change around detailed_placement (eco_legalize), unroute the
 # nets of changed cells and of the cells beside them (eco_unroute), end the
-# incremental global route, take the guides off the nets that keep their
-# wires (eco_keep_routed) and route again (eco_route).
+# incremental global route and hand the unrouted nets with their guides to
+# the scratch route (eco_handoff). The detailed router, started on a routed
+# database, routes every net again (the partition's first ECO stood at
+# 592,143 violations at 40% of its second pass, the top's at 705,224 at 20%
+# of its first with the kept nets' guides removed); eco_route.py routes the
+# unrouted nets alone, every other wire held as a special wire, and
+# def_splice.py puts their wiring into the ECO's DEF.
 
 # Master of every instance, by name
 proc eco_cells {block} {
@@ -56,7 +61,8 @@ proc eco_add_nets {inst nets_name} {
 }
 
 # Unroutes every net of a changed cell, and those of the cells within
-# reach_um of one in its row and the rows above and below: the router works
+# reach_um of one in its row and the rows above and below (none when
+# reach_um is "none"): in a route of the whole database the router works
 # out the pin access of a changed cell's neighbours again, and their old
 # wires can leave a pin without an access point (DRT-1231).
 # Returns {changed neighbours nets}.
@@ -64,6 +70,14 @@ proc eco_unroute {block changed reach_um} {
     set nets {}
     foreach inst $changed {
         eco_add_nets $inst nets
+    }
+    if {$reach_um eq "none"} {
+        dict for {name net} $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        return [list [llength $changed] 0 [dict size $nets]]
     }
     set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
     set rows {}
@@ -95,70 +109,192 @@ proc eco_unroute {block changed reach_um} {
     return [list [llength $changed] $neighbours [dict size $nets]]
 }
 
-# The net of a pin that the router names, as its log writes it
-proc eco_pin_net {block name} {
-    set slash [string last / $name]
-    set inst_name [string range $name 0 [expr {$slash - 1}]]
-    set pin_name  [string range $name [expr {$slash + 1}] end]
-    foreach candidate [list $inst_name [string map {\\ {}} $inst_name]] {
-        set inst [$block findInst $candidate]
-        if {$inst ne "NULL"} {
-            set iterm [$inst findITerm $pin_name]
-            if {$iterm ne "NULL"} {
-                return [$iterm getNet]
+# Whether the net's guides, grown by margin, hold the centre of each of its
+# pins (the pin shapes' box)
+proc eco_guides_cover {net margin} {
+    set guides [$net getGuides]
+    if {[llength $guides] == 0} {
+        return 0
+    }
+    set points {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    foreach point $points {
+        lassign $point x y
+        set inside 0
+        foreach guide $guides {
+            set box [$guide getBox]
+            if {$x >= [$box xMin] - $margin && $x <= [$box xMax] + $margin &&
+                $y >= [$box yMin] - $margin && $y <= [$box yMax] + $margin} {
+                set inside 1
+                break
             }
         }
+        if {!$inside} {
+            return 0
+        }
     }
-    error "DRT-1231 names pin $name, which the database does not hold"
+    return 1
 }
 
-# Detailed route of the unrouted nets. The router can still stop with
-# DRT-1231 (a pin without access point) on a net that the repair never
-# touched; the named pin's net is then unrouted as well, keeping the guides,
-# and the route runs again, at most attempts times. The error carries only
-# its number, so each route's log (log_stem_N.log) is read for the pin.
-proc eco_route {block options report log_stem attempts} {
-    set attempt 1
-    while 1 {
-        set log ${log_stem}_$attempt.log
-        set command [list detailed_route {*}$options -output_drc $report -verbose 1]
-        if {![catch {tee -file $log $command} message]} {
-            return $attempt
+# Files for the scratch route: the database and its DEF, the unrouted
+# signal nets (names, one a line), their guides and the LEFs to read.
+# A database read from DEF (a second ECO pass) has no guides, the
+# incremental global route gives guides only to the nets that it routes
+# again, not to those of resized cells: a net whose guides, grown by a
+# gcell, miss one of its pins gets one more guide on each layer up to
+# top_layer, the box of its pins' cells grown by a gcell.
+# Returns {nets nets_with_box_guides}.
+proc eco_handoff {block stem lefs top_layer} {
+    set names {}
+    set boxed {}
+    set grid [$block getGCellGrid]
+    set step [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        if {[$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        lappend names [$net getName]
+        if {![eco_guides_cover $net $step]} {
+            lappend boxed $net
         }
-        set file [open $log]
-        set text [read $file]
-        close $file
-        if {$message ne "DRT-1231" ||
-            ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
-            error $message
+    }
+    write_db ${stem}.odb
+    write_def ${stem}.def
+    write_guides ${stem}.guide
+
+    set tech [$block getTech]
+    set layers {}
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING"} continue
+        lappend layers [$layer getName]
+        if {[$layer getName] eq $top_layer} break
+    }
+    set file [open ${stem}.guide a]
+    foreach net $boxed {
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            lappend xs [$box xMin] [$box xMax]
+            lappend ys [$box yMin] [$box yMax]
         }
-        if {$attempt >= $attempts} {
-            error "detailed route stopped $attempt times with DRT-1231, last at $pin"
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend xs [$box xMin] [$box xMax]
+            lappend ys [$box yMin] [$box yMax]
         }
-        set net [eco_pin_net $block $pin]
-        puts "detailed route stopped at $pin; net [$net getName] is routed again"
+        set die [$block getDieArea]
+        set x0 [expr {max([$die xMin], [tcl::mathfunc::min {*}$xs] - $step)}]
+        set y0 [expr {max([$die yMin], [tcl::mathfunc::min {*}$ys] - $step)}]
+        set x1 [expr {min([$die xMax], [tcl::mathfunc::max {*}$xs] + $step)}]
+        set y1 [expr {min([$die yMax], [tcl::mathfunc::max {*}$ys] + $step)}]
+        puts $file [$net getName]
+        puts $file "("
+        foreach layer $layers {
+            puts $file "$x0 $y0 $x1 $y1 $layer"
+        }
+        puts $file ")"
+    }
+    close $file
+
+    set file [open ${stem}_nets.txt w]
+    puts $file [join $names \n]
+    close $file
+    set file [open ${stem}_lefs.txt w]
+    puts $file [join $lefs \n]
+    close $file
+    return [list [llength $names] [llength $boxed]]
+}
+
+# Nets that the detailed router's violation report names (supplies aside)
+# lose their wires, so that the scratch route takes them again.
+# Returns the number of nets unrouted.
+proc eco_unroute_violations {block report} {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set nets {}
+    foreach {- names} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+        # Names keep the report's backslashes: no list parsing
+        foreach source [regexp -all -inline {\S+} $names] {
+            if {![regexp {^net:(.+)$} $source -> name]} continue
+            set net NULL
+            foreach candidate [list $name [string map {\\ {}} $name]] {
+                set net [$block findNet $candidate]
+                if {$net ne "NULL"} break
+            }
+            if {$net eq "NULL"} {
+                error "$report names net $name, which the database does not hold"
+            }
+            if {[$net getSigType] in {POWER GROUND}} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    dict for {name net} $nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        incr attempt
     }
+    return [dict size $nets]
 }
 
-# The routed database keeps every net's global-route guides, and the
-# incremental global route adds the rerouted nets'. The detailed router
-# routes every net that has guides, over the wires that are left: in the
-# partition's first ECO it read 538,963 guides and stood at 592,143
-# violations at 40% of its first pass. The nets that keep their wires lose
-# their guides, so that only the unrouted nets are routed. Returns the
-# number of nets that keep their wires.
-proc eco_keep_routed {block} {
-    set kept 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        if {[$net getWire] ne "NULL"} {
-            $net clearGuides
-            incr kept
+# Nets whose pins exceed their slew limit on extracted parasitics, and that
+# repair_design leaves as they are (it reads no wire estimate for a net
+# annotated from a SPEF, and changed none of the partition's 7 such nets):
+# a buffer of the given cell beside the driver takes over all of the net's
+# loads, so that the driver sees one input and the buffer drives the wire.
+# The buffer is made in the database (insert_buffer stopped with signal 11
+# on such a net). Clock nets are left out. Returns the number of buffers.
+proc eco_buffer_slew {cell} {
+    tee -variable text {report_check_types -max_slew -violators}
+    set block [ord::get_db_block]
+    set nets {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} continue
+        set net [get_nets -of_objects [get_pins $pin]]
+        if {[llength $net] != 1} {
+            error "slew violator $pin has no single net"
         }
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net getSigType] eq "CLOCK"} continue
+        dict set nets [$db_net getName] $db_net
     }
-    return $kept
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} {
+        error "no cell $cell"
+    }
+    set count 0
+    dict for {name net} $nets {
+        set driver {}
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend driver $iterm
+            } else {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $driver] != 1 || [llength [$net getBTerms]] > 0} continue
+        set box [[[lindex $driver 0] getInst] getBBox]
+        set inst [odb::dbInst_create $block $master eco_slew_buffer_$count]
+        set output [odb::dbNet_create $block eco_slew_net_$count]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $output
+        $inst setLocation [$box xMin] [$box yMin]
+        $inst setPlacementStatus PLACED
+        puts "eco_buffer_slew: $name, [llength $loads] loads, buffer eco_slew_buffer_$count"
+        incr count
+    }
+    return $count
 }

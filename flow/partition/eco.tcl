@@ -1,6 +1,23 @@
 # ============================================================================
 # eco.tcl : fec_partition timing repair on the routed database
 # ============================================================================
+#
+# Repair and legalization on extracted parasitics; the changed cells' nets
+# are unrouted and handed to the scratch route (flow/common/eco_route.py,
+# def_splice.py, eco_load.tcl; see flow/common/eco.tcl).
+#
+# ECO_PASS 1 reads droute.odb and hands off eco_placed.*; ECO_PASS 2 reads
+# the first pass's eco.odb and hands off eco2_placed.*. The first pass
+# repairs with parasitics estimated for the nets that it makes, so a second
+# pass repairs again on the extracted parasitics of all: after the first,
+# sign-off read setup -38.9 ps on 26 endpoints (through two of the first
+# pass's wire buffers) and 18 pins over slew at SS (worst 0.43 ns).
+set eco_pass 1
+if {[info exists ::env(ECO_PASS)]} {
+    set eco_pass $::env(ECO_PASS)
+}
+set eco_input  [dict get {1 droute.odb 2 eco.odb} $eco_pass]
+set eco_output [dict get {1 eco_placed 2 eco2_placed} $eco_pass]
 
 source flow/common/kit.tcl
 source flow/common/hold.tcl
@@ -9,13 +26,24 @@ source flow/partition/settings.tcl
 source flow/partition/settings_backend.tcl
 set_thread_count $flow_threads
 
-# Cells within this reach of a changed cell, in its row and the rows above and
-# below, have their nets routed again; a pin that the router still finds
-# without access point has its net routed again, up to this many routes.
-set eco_neighbour_reach_um 0.5
-set eco_route_attempts     6
+# Only the changed cells' nets are routed again; the scratch route's next
+# round takes the held nets that its violations name (eco_rounds.py). With
+# the nets of the cells within 0.5 um as well, the partition's first scratch
+# route had 13,263 nets to route (1,022 changed cells, 8,170 beside them)
+# and stood at 6 violations from its 11th to its 21st pass (stopped).
+set eco_neighbour_reach_um none
+# Longest wire that repair_design leaves without a buffer. The placement's
+# buffers drove nets of 100 um on M2 and M3 (net5373 from x = 154 um to
+# loads at 41 to 62 um): 0.36 ns of wire and 0.95 ns of slew at SS after
+# extraction (partition_signoff_3).
+set eco_max_wire_um 50
+set eco_slew_buffer BUFx6f_ASAP7_75t_SL
+# Register whose clock pin sign-off read at 67.8 ps of slew at TT against 60
+# (partition_signoff_3), 38 um from its leaf buffer: the buffer is sized up,
+# in the first pass alone.
+set eco_clock_sinks {lanes\[0\].u_lane.output_queue_select\[3\]$_SDFFE_PP0P_/CLK}
 
-read_db $build_dir/droute.odb
+read_db $build_dir/$eco_input
 read_kit_liberty
 set ::scan_enable_free 1
 set ::clock_tree_built 1
@@ -25,51 +53,68 @@ set_kit_routing $min_routing_layer $max_routing_layer $min_clock_layer
 set_dont_use $kit_dont_use
 set block [ord::get_db_block]
 
-# Extracted parasitics of the routed nets
-# The timer sees extracted parasitics only through a SPEF.
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build_dir/eco_input.spef
-read_spef $build_dir/eco_input.spef
+# Extracted parasitics of the routed nets, from a session of their own
+# (flow/common/eco_extract.tcl); the timer sees them only through a SPEF.
+read_spef $build_dir/${eco_output}_input.spef
 puts "routed, extracted:"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_check_types -max_slew -max_capacitance -violators
 
 # Cells as they stand, to find what the repair adds or resizes
 set before [eco_cells $block]
 
 # Repair
 global_route -start_incremental
-repair_design
+repair_design -max_wire_length $eco_max_wire_um
+# Nets still over slew on extracted parasitics, which repair_design leaves:
+# in the second pass, where every net is extracted (after the two passes
+# run without it, sign-off read 30 pins over at SS, worst 0.43 ns, on nets
+# of OAI22x1 drivers and one BUFx10 with 62 loads)
+if {$eco_pass == 2} {
+    puts "ECO: [eco_buffer_slew $eco_slew_buffer] buffers at slew drivers"
+}
 repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps
 mend_hold $hold_margin_ps $hold_delay_cells {}
 set_dont_use [get_lib_cells HB*]
 
+# Leaf clock buffers of the named sinks, one size up
+foreach sink [expr {$eco_pass == 1 ? $eco_clock_sinks : {}}] {
+    set pin [get_pins $sink]
+    if {[llength $pin] != 1} {
+        error "clock sink $sink not found"
+    }
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    set master [[$inst getMaster] getName]
+    set bigger [dict get {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+                          BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} $master]
+    puts "clock sink $sink: leaf buffer [$inst getName] $master -> $bigger"
+    replace_cell [$inst getName] $bigger
+}
+
+puts "repaired, before the route:"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+
 # Only new and resized cells move; their nets and their neighbours' are routed again
 set changed [eco_legalize $block $before]
 lassign [eco_unroute $block $changed $eco_neighbour_reach_um] cells neighbours nets
-puts "ECO: $cells cells added or resized, $neighbours cells beside them, $nets nets routed again"
+puts "ECO: $cells cells added or resized, $neighbours cells beside them, $nets nets unrouted"
 
 # The SRAM pin corners stay congested; the detailed router resolves what is left.
 global_route -end_incremental -allow_congestion
-puts "ECO: [eco_keep_routed $block] nets keep their wires and lose their guides"
 
 global_connect
 set open_pins [count_open_supply_pins]
 if {$open_pins > 0} {
     error "$open_pins supply pins are not connected"
 }
-
-set passes {}
-if {[info exists ::env(DROUTE_END_ITER)]} {
-    set passes [list -droute_end_iter $::env(DROUTE_END_ITER)]
-}
-if {[llength $changed] > 0} {
-    set attempts [eco_route $block $passes $build_dir/reports/eco_drc.rpt $build_dir/logs/eco_route \
-        $eco_route_attempts]
-    puts "ECO: detailed route done in $attempts attempt(s)"
-}
-
-write_db $build_dir/eco.odb
+lassign [eco_handoff $block $build_dir/$eco_output \
+    [concat [list $kit_tech_lef] $kit_cell_lefs [list $kit_sram_lef]] $max_routing_layer] routed_again boxed
+puts "ECO: $routed_again nets to route, $boxed of them with guides of their pins' box"

@@ -1,6 +1,11 @@
 # ============================================================================
 # eco.tcl : timing repair of the routed top on extracted parasitics
 # ============================================================================
+#
+# Repair and legalization on extracted parasitics; the changed cells' nets,
+# their neighbours' and those of the route's violations are unrouted and
+# handed to the scratch route (flow/common/eco_route.py, def_splice.py,
+# eco_load.tcl; see flow/common/eco.tcl).
 
 source flow/top/views.tcl
 source flow/common/hold.tcl
@@ -12,11 +17,20 @@ if {[info exists ::env(FLOW_THREADS)]} {
 }
 set_thread_count $flow_threads
 
-# Cells within this reach of a changed cell have their nets routed again; a
-# pin that the router still finds without access point has its net routed
-# again, up to this many routes.
-set eco_neighbour_reach_um 0.5
-set eco_route_attempts     6
+# Only the changed cells' nets are routed again; the scratch route's next
+# round takes the held nets that its violations name (eco_rounds.py). With
+# the nets of the cells within 0.5 um as well, the partition's first scratch
+# route had 13,263 nets to route (1,022 changed cells, 8,170 beside them)
+# and stood at 6 violations from its 11th to its 21st pass (stopped).
+set eco_neighbour_reach_um none
+# Longest wire that repair_design leaves without a buffer. In the routed
+# top (5_route.odb) 531 signal nets have over 150 um of wire, the port
+# buffers' nets 470 to 485 um over 143 to 153 um of half-perimeter (a
+# detour around the band's west end; -104 ps on vld_data[463]); 486 of the
+# 531 span 100 um or more. The resizer puts the best repeater spacing of the
+# wire estimate at 151 um (RSZ-0065); a bound of 150 um left the -104 ps
+# path unbuffered, one of 50 um buffered 4,170 nets with 6,323 buffers.
+set eco_max_wire_um 100
 set hold_margin_ps         6
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
@@ -38,9 +52,8 @@ file delete $report
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 
-# The timer sees extracted parasitics only through a SPEF.
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $out_dir/5_eco_input.spef
+# Extracted in a session of their own (flow/common/eco_extract.tcl); the
+# timer sees them only through a SPEF.
 read_spef $out_dir/5_eco_input.spef
 timing_summary "routed" $report
 
@@ -48,15 +61,20 @@ timing_summary "routed" $report
 # Repair
 # ----------------------------------------------------------------------------
 
-# The incremental global route takes the layers of the global-route stage:
+# The layers of the global-route stage, for the resizer's wire estimate:
 # M8 as its top layer at no capacity (flow/top/groute.tcl).
 set_routing_layers -signal M2-M8 -clock M4-M8
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M8 1.0
 
+# No incremental global route here: with the band's overflow its end ran
+# over 40 minutes in maze routing with the default 50 congestion iterations,
+# and over 17 with 5 (both stopped). A global route of the whole design
+# after the repair gives the unrouted nets their guides; with the box of
+# their pins as guide instead (3,771 of 3,906 nets), the scratch route's
+# first pass stood at 80,378 violations at 20% after 13 minutes (stopped).
 set before [eco_cells $block]
-global_route -start_incremental
-repair_design
+repair_design -max_wire_length $eco_max_wire_um
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 10 -max_buffer_percent 30
@@ -64,32 +82,20 @@ mend_hold $hold_margin_ps $hold_delay_cells {}
 set_dont_use [get_lib_cells */HB*]
 timing_summary "repair" $report
 
-# Only new and resized cells move; their nets and their neighbours' are routed again
+# Only new and resized cells move; their nets and their neighbours' are
+# routed again, with the nets that the detailed route left in violation
 set changed [eco_legalize $block $before {27 40}]
 lassign [eco_unroute $block $changed $eco_neighbour_reach_um] cells neighbours nets
-puts "ECO: $cells cells added or resized, $neighbours cells beside them, $nets nets routed again"
-global_route -end_incremental -allow_congestion
-puts "ECO: [eco_keep_routed $block] nets keep their wires and lose their guides"
+puts "ECO: $cells cells added or resized, $neighbours cells beside them, $nets nets unrouted"
+puts "ECO: [eco_unroute_violations $block $out_dir/reports/5_route_drc.rpt] nets in the route's violations unrouted"
+global_route -allow_congestion -congestion_iterations 5 -verbose
 
 global_connect
 if {[count_open_supply_pins] > 0} {
     error "supply pins without a net"
 }
 
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-
-# DROUTE_END_ITER bounds the router's passes, as in flow/top/droute.tcl.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set passes {}
-if {[info exists ::env(DROUTE_END_ITER)]} {
-    set passes [list -droute_end_iter $::env(DROUTE_END_ITER)]
-}
-if {[llength $changed] > 0} {
-    set attempts [eco_route $block $passes $out_dir/reports/5_eco_drc.rpt $out_dir/logs/5_eco_route \
-        $eco_route_attempts]
-    puts "ECO: detailed route done in $attempts attempt(s)"
-}
-
-write_db $out_dir/5_eco.odb
+# Hand-off to the scratch route (flow/common/eco_route.py)
+lassign [eco_handoff $block $out_dir/5_eco_placed \
+    [concat [list $kit_tech_lef] $kit_cell_lefs [list $kit_sram_lef $partition_lef]] M7] routed_again boxed
+puts "ECO: $routed_again nets to route, $boxed of them with guides of their pins' box"

@@ -26,13 +26,19 @@ The design is **not signed off**. The RTL is frozen (commit `f1ad41e`, plan
 section 2.8). Both levels have been taken through scan, clock tree, global
 and detailed routing, fill and GDS, and `signoff` has been run whole on
 each level in both modes. The partition routes to no violation, and its
-DRC and LVS (metal traced to the cells' pins) pass; its misses are setup
-and hold slack, slew on long nets and one clock pin's slew, each in
-`signoff/pending`. The top's detailed route was bounded to nine passes and
-leaves 41 router violations. The ECO stage, which is to repair slack and
-slew on the routed databases, does not work yet at either level: its
-detailed route reroutes the whole design over the wires that are left
-(section "What is open" below). The RTL and bench figures come from commit
+DRC and LVS (metal traced to the cells' pins) pass on the router's own
+database (partition_signoff_3). The ECO stage now routes the nets that its
+repair changes in a scratch session, every other wire held as a fixed
+shape (`flow/common/README.rst`, section 3): at the partition two passes
+routed to no violation and took setup from -236 ps to +5.2 ps and hold to
++3.4 ps in sign-off (partition_signoff_4), but that database failed
+routing, DRC and LVS, since the repair session had extracted, which orders
+the wires, before writing its DEF; the extraction now has a session of its
+own and both levels' ECO runs are being repeated
+(`runs/partition_backend.rst`, section 7). The top's detailed route was
+bounded to nine passes and leaves 41 router violations, which its ECO
+routes again.
+The RTL and bench figures come from commit
 `0359e88`, whose RTL is that of `f1ad41e`; the flow figures come from the
 runs named in the table, whose commits `runs/runs.csv` lists (this
 session's back-end runs: the working tree of `8a60bca`, its scripts
@@ -194,7 +200,7 @@ targets:
 | `make partition-cts`, `-groute`, `-droute`, `-final`, `-gds` | the partition's back-end stages, each from the one before (`DROUTE_END_ITER` bounds the detailed route's passes, `FLOW_THREADS` sets the threads) |
 | `make partition-views` | abstract LEF and one Liberty view per corner of the routed partition |
 | `make partition-placed-views` | the same of the placed partition, for the top's constraint check in CI |
-| `make partition-eco`, `make top-eco` | repair on extracted parasitics and an incremental detailed route (not yet working, see above) |
+| `make partition-eco`, `make top-eco` | repair on extracted parasitics (two passes at the partition), then a scratch detailed route of the changed nets alone with every other wire held, in rounds, spliced into the repaired database (`flow/common/README.rst`, section 3) |
 | `make top-place`, `make top-groute`, `make top-droute`, `make top-final` | the same for `bearberry_fec` with the partition's views; `top-final` streams the GDS with the partition's layout |
 | `make signoff` | both levels to GDS and views, `signoff` on each level, the scan shift simulation and the own checks (`SIGNOFF_RECORD=--record` writes `runs/signoff.csv`) |
 | `make scan-sim` | scan shift simulation through every chain of both levels' final netlists |

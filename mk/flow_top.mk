@@ -85,10 +85,15 @@ $(TOP_BUILD)/5_eco_input.spef: $(call stamp,flow/common/eco_extract.tcl) $(TOP_B
 $(TOP_BUILD)/5_eco_placed.odb $(TOP_BUILD)/5_eco_placed.def &: $(call stamp,flow/top/eco.tcl flow/common/eco.tcl flow/common/hold.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_VIEWS_ALL) $(TOP_BUILD)/5_eco_input.spef
 	$(call top_stage,$(OPENROAD) -no_init -exit flow/top/eco.tcl,5_eco)
 
+# Three rounds left 21 of the top's violations (41 before the ECO), all
+# shorts and spacing on M3 against the grid's via stacks; a fourth round on
+# their 19 nets held 29 after two passes (stopped)
+TOP_ECO_ROUNDS := 3
+
 $(TOP_BUILD)/5_eco.def: $(ECO_ROUTE_SCRIPTS) $(TOP_BUILD)/5_eco_placed.def
 	$(call top_stage,ECO_DRC=$(TOP_BUILD)/reports/5_eco_drc.rpt \
 	    ECO_SETUP="set_routing_layers -signal M2-M7 -clock M4-M7" OPENROAD=$(OPENROAD) \
-	    $(PYTHON) flow/common/eco_rounds.py $(TOP_BUILD)/5_eco_placed $@ $(ECO_ROUNDS),5_eco_route)
+	    $(PYTHON) flow/common/eco_rounds.py $(TOP_BUILD)/5_eco_placed $@ $(TOP_ECO_ROUNDS),5_eco_route)
 
 $(TOP_BUILD)/5_eco.odb: $(call stamp,flow/common/eco_load.tcl) $(TOP_BUILD)/5_eco.def
 	$(call top_stage,ECO_STEM=$(TOP_BUILD)/5_eco_placed ECO_DEF=$(TOP_BUILD)/5_eco.def ECO_ODB=$@ \

@@ -337,13 +337,68 @@ therefore puts a BUFx6f beside the driver of each net still over slew,
 taking all of its loads (``eco_buffer_slew``, made in the database since
 ``insert_buffer`` stopped with signal 11 on such a net).
 
-The runs again with the extraction in its own session are partition_eco_7
-and partition_eco_8 (this section is completed with their figures when
-they end).
+The two passes again, with the extraction in its own session, on 10
+threads:
+
+=================  ==========================================================  ===================
+Run                What was routed                                             Result
+=================  ==========================================================  ===================
+partition_eco_7    first pass, the same repair as partition_eco_5 (1,022       0 violations,
+                   cells, 1,956 nets); round 1: 5,489, 799, 522, 143, 121,     50 min
+                   108, 107, 103 (30 min); round 2, 191 nets: 1,185, 221,
+                   156, 29, 22, 22, 3, 1 (17 min); round 3, 2 nets: 34, 17,
+                   8, 4, 4, 0 (2.9 min)
+partition_eco_8    second pass: setup -11.7 ps (TNS -23.5 ps) and hold +2.5    0 violations,
+                   ps read; 62 wire buffers, 6 slew buffers                    33 min
+                   (``eco_buffer_slew``), 10 cells resized, 21 hold cells:
+                   99 cells, 208 nets (27 with their pins' box as guide);
+                   round 1: 1,155, 87, 48, 16, 16, 4, 4, 4 (20 min);
+                   round 2, 8 nets: 143, 31, 22, 6, 6, 0 (12.7 min)
+=================  ==========================================================  ===================
+
+After fill the flow's extracted report reads setup -12.7 ps (TNS -69.2
+ps) and hold +4.9 ps. The whole sign-off run on that database
+(partition_signoff_5, ``signoff run signoff/fec_partition.toml -j 6
+--record``, 25 minutes) ended::
+
+    SIGNOFF FAIL fec_partition (not signed off): 22 passed; failed: routing, drc; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+LVS, equivalence, power (27.8 mW), IR drop and the logic checks passed.
+The misses are listed in the following table, each now in
+``signoff/pending``.
+
+===========  ==============================================================
+Check        Figure
+===========  ==============================================================
+routing      1,163 violations: 984 corner spacing (M2 201, M3 732, M4 46,
+             M5 4, M6 1), 138 EOL keep-out, 35 EOL spacing, 6 metal
+             spacing; every one on a net that the ECO routed
+drc          250 markers in 40 of 198 windows: M3.S.6 194, M2.S.6 42,
+             M4.S.2 10, M5.S.2 4
+slack        setup -12.7 ps at func SS, 13 endpoints: lane 0's output-state
+             select through ``place5110`` (BUFx10, 61 loads) into
+             ``result_data``; hold +3.5 ps at FF
+electrical   2 pins over slew at FF by 0.5 ps, loads of the same BUFx10
+clocks       68.7 ps of slew at TT at one register, 38 um from its leaf
+             buffer (67.8 ps before the leaf buffer went from BUFx8 to
+             BUFx12f)
+===========  ==============================================================
+
+The scratch route ended each round with the router's count at zero, yet
+every routing violation has an ECO-routed net on one side (984 of 1,163
+with a held net on the other). The router checks the routed nets against
+the special wires of the held ones without these rules. A round after the
+splice that reads ``drt::check_drc`` on the whole database, and routes the
+nets it names again, is the next change.
 
 8. Open
 =======
 
+* Corner-spacing and end-of-line violations between the ECO's routes and
+  the held wires (section 7).
+* Lane 0's output-state select drives the 64 result_data muxes through one
+  BUFx10; a copy of the register or a buffer tree would take the last
+  12.7 ps.
 * The SRAM pin corners are congested. A wider halo on the pin side of the
   SRAMs, or a partial placement blockage there, is the next floorplan change.
 * The tree's root buffer under every clock gate costs area and insertion.

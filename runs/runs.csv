@@ -42,3 +42,9 @@ partition_eco_4,fec_partition,eco,21.0,0,6.0,,6,,2026-12-21,bfd5067+
 partition_eco_5,fec_partition,eco,-38.9,-374.3,2.1,,0,,2026-12-21,bfd5067+
 partition_eco_6,fec_partition,eco,5.2,0,5.7,,0,,2026-12-21,bfd5067+
 partition_signoff_4,fec_partition,signoff,5.2,,3.4,,24460,8390,2026-12-21,bfd5067+
+partition_eco_7,fec_partition,eco,-11.7,-23.5,2.5,,0,,2026-12-21,d731579
+partition_eco_8,fec_partition,eco,-12.7,-69.2,4.9,,0,,2026-12-21,d731579
+partition_signoff_5,fec_partition,signoff,-12.7,,3.5,,1163,8388,2026-12-21,d731579
+top_eco_2,bearberry_fec,eco,11.7,0,6.0,,21,,2026-12-21,d731579
+top_final_2,bearberry_fec,final,93.6,0,-61.4,,21,,2026-12-21,d731579
+top_signoff_4,bearberry_fec,signoff,15.0,,-5.2,,740,5183,2026-12-21,d731579

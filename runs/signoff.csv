@@ -1,29 +1,29 @@
 name,figure,value
 bearberry_fec,bench_circulant_rate,0.8169
 bearberry_fec,bench_layer_turnaround,13
-bearberry_fec,cell_area_um2,5031.81
-bearberry_fec,core_area_um2,100200
+bearberry_fec,cell_area_um2,5182.46
+bearberry_fec,core_area_um2,100079
 bearberry_fec,die_area_um2,100200
 bearberry_fec,excepted_endpoints,0
 bearberry_fec,exceptions,1
-bearberry_fec,hold_slack_ns,-0.067761
+bearberry_fec,hold_slack_ns,-0.005168
 bearberry_fec,period_ns,1.176
-bearberry_fec,power_mw,154.004
-bearberry_fec,setup_slack_ns,-0.104366
+bearberry_fec,power_mw,154.011
+bearberry_fec,setup_slack_ns,0.014983
 bearberry_fec,synth_cells,23876
 bearberry_fec,timed_endpoints,36146
-bearberry_fec,wire_length_um,676272
+bearberry_fec,wire_length_um,649720
 fec_partition,bench_circulant_rate,0.8169
 fec_partition,bench_layer_turnaround,13
-fec_partition,cell_area_um2,8276.75
+fec_partition,cell_area_um2,8387.71
 fec_partition,core_area_um2,16736.2
 fec_partition,die_area_um2,17365.8
 fec_partition,excepted_endpoints,0
 fec_partition,exceptions,1
-fec_partition,hold_slack_ns,-0.005691
+fec_partition,hold_slack_ns,0.003543
 fec_partition,period_ns,1.176
-fec_partition,power_mw,27.7395
-fec_partition,setup_slack_ns,-0.236002
+fec_partition,power_mw,27.7999
+fec_partition,setup_slack_ns,-0.01269
 fec_partition,synth_cells,45275
 fec_partition,timed_endpoints,42067
-fec_partition,wire_length_um,357013
+fec_partition,wire_length_um,356176

@@ -117,20 +117,44 @@ three EOL keep-out violations on M2. The routed wire is 676,266 um with
 5. ECO stage
 ============
 
-``flow/top/eco.tcl`` (top_eco_1) read the route with the partition views of
-the bounded partition route. On its extracted parasitics setup read -103.3
-ps (slow) and hold -67.8 ps (slow) and -49.8 ps (fast). Its first attempt
-stopped in ``repair_design`` with RSZ-0089 (no wire resistance to size wire
-buffers by), and the stage now sets the platform's wire estimate. The
-second attempt resized 18 cells for 222 slew misses, left setup at -103.3
-ps, and repaired hold to +6.1 ps with 225 hold cells; 376 cells were added
-or resized, and the nets of those and of the 1,833 cells beside them, 3,156
-nets, were unrouted. The 29,854 nets that kept their wires had their
-guides taken off, and the detailed route read 70,424 guides, but its first
-pass still stood at 705,224 violations at 20%, so it was stopped. The
-partition's ECO had shown the same with every net's guides in place
-(``runs/partition_backend.rst``). The final database is the bounded route,
-``5_eco.odb`` a link to ``5_route.odb``.
+The first ECO attempt (top_eco_1) read the route with the views of the
+bounded partition route; its detailed route, started on the routed
+database with the kept nets' guides removed, stood at 705,224 violations
+at 20% of its first pass and was stopped. The stage now routes in a
+scratch session with every other wire held (``flow/common/README.rst``,
+section 3, and ``runs/partition_backend.rst``, section 7).
+
+``flow/top/eco.tcl`` (top_eco_2) read the route's SPEF, written by a
+session of its own, with the partition's views written from
+partition_eco_6's database (the final partition, partition_eco_8, has the
+same ports and tree and a few more repair cells). On the extracted parasitics setup read -103.3 ps (slow, TNS -443.5
+ps) and hold -67.8 ps (slow) and -49.8 ps (fast). In the routed database
+531 signal nets have over 150 um of wire: the port buffers' nets run 470
+to 485 um over 143 to 153 um of half-perimeter, a detour around the band's
+west end, and the -104 ps path (``vld_data[463]``) has 0.54 ns of wire on
+such a net. A wire-length bound of 150 um, the resizer's best repeater
+spacing on the wire estimate (RSZ-0065), left that path as it was; 50 um
+buffered 4,170 nets with 6,323 buffers; 100 um (486 of the 531 nets span
+100 um or more) buffered 1,629 long wires and 222 slew misses with 1,654
+buffers and resized 18 cells. Setup repair swapped 8 cells' Vt and hold
+repair added 102 hold cells: +11.7 ps setup (slow) and +6.0 ps hold by the
+resizer's estimate; 1,942 cells were added or resized. Their 3,866 nets
+and the 39 nets of the route's 41 violations were unrouted.
+
+The incremental global route did not end: with the band's overflow it ran
+over 40 minutes in maze routing with 50 congestion iterations and over 17
+with 5 (both stopped). With the box of their pins as guides (3,771 of the
+3,906 nets), the scratch route's first pass stood at 80,378 violations at
+20% after 13 minutes (stopped). A whole global route after the repair, 5
+congestion iterations, routes only the unrouted nets (236,137 um) and gave
+every one of them guides. The scratch route then took three rounds of at
+most 8 passes on 6 threads: 3,904 nets, 5,379 violations after the first
+pass down to 174 (30 minutes); the 174's nets: 1,106 down to 28 (20
+minutes); those: 186 down to 21 on 19 nets (15 minutes). The 21 are
+shorts and one spacing on M3 against the M2 to M7 via stacks of the grid
+(VDD and VSS), where the bounded route had left its own. A fourth round on
+their 19 nets held 29 violations after two passes and was stopped; the
+stage keeps three rounds (``TOP_ECO_ROUNDS``).
 
 6. Final database
 =================
@@ -247,3 +271,71 @@ with the record check passing against the figures of top_signoff_1.
 The scan shift simulation of the final netlists (``make scan-sim``) shifted
 every bit through the top's 8 chains (37,412 flops) and the partition's 4
 chains (7,781 flops).
+
+9. After the ECO
+================
+
+Fill, the final database, extraction and the GDS ran again on the ECO's
+database (top_final_2), with the partition's views and layout of
+partition_eco_8. The database was read from the spliced DEF a second
+time, with the partition's final abstract: sign-off's macros check had
+found the abstract in the database 30 nm lower than the final one in its
+obstructions (82.019 against 82.049 um), which the partition's ECO had
+moved. The flow's own report on the extracted parasitics reads setup +93.6
+ps (slow, scan_en to ``vst_data``) and hold -61.4 ps (fast), the latter at
+a top LLR SRAM's write-data pin behind its 50 ps library hold, as before
+the ECO. Routed wire over the near partitions, per layer
+(``reports/near_partition_wires.txt``)::
+
+    layer    u_partition1   u_partition2            die
+    M5            23.0 um         6.4 um     67303.0 um
+    M6           189.9 um        65.3 um    101565.7 um
+    M7         37586.0 um     31546.6 um     81289.5 um
+
+``make own-checks`` (own_checks_2) on both final netlists and SPEFs:
+flat func setup -8.5 ps (SS) and +271.7 ps (FF), hold -6.7 ps (SS) and
++1.3 ps (FF); shift hold -18.6 ps (SS) and +1.3 ps (FF); hold inside each
+partition copy +4.8 ps or more (FF) and +16.5 ps or more (SS). Skew over the 37,412 registers is 117.8
+ps at SS (fail) and 59.1 ps at FF. 14 of the 15 insertion segments miss
+their windows: the top port to each partition clock pin reads 219.5 to
+241.4 ps against 282.5 to 297.5, the top port to the top registers 471.7
+to 550.7 against 500 to 540, and each partition's registers 212.9 to 251.1
+against 210 to 250. Utilization is 63.4% (partition) and 26.2% (top),
+hold cells 5.31% and 7.36% of cell area, SLVT 23.1% and 5.8%.
+``make scan-sim`` shifted every bit through the top's 8 chains (37,412
+flops) and the partition's 4 (7,781 flops).
+
+The whole sign-off run (top_signoff_4, ``signoff run
+signoff/bearberry_fec.toml -j 8 --record``, 45 minutes, most of it DRC)
+read that database, the merged GDS and the partition's final views. Its
+verdict line was::
+
+    SIGNOFF FAIL bearberry_fec (not signed off): 23 passed; failed: drc, levels; open: routing, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is met at every corner (+15.0 ps at SS), and the port skew, clock,
+macros, IR drop, power (154.0 mW), equivalence, bench, coverage, mutants,
+gate simulation and constraint checks passed. The misses:
+
+===========  ==============================================================
+Check        Figure
+===========  ==============================================================
+slack        hold -5.2 ps at FF, one scan endpoint (``vst_data[251]`` to
+             ``u_llr_memory.load_entries[906]`` SI)
+electrical   14 pins over slew at SS (worst 0.54 ns at
+             ``boundary[3].operand[46]``)
+routing      740 violations, all but 3 on an ECO-routed net: 521 corner
+             spacing, 151 EOL keep-out, 35 EOL spacing, 23 shorts (M3, at
+             the grid's via stacks), 10 metal spacing
+lvs          4 shorts: VDD and VSS each to three signal nets, net15382 to
+             net7264, three ``boundary[0].operand`` nets together
+drc          762 markers in 207 of 1,035 windows: M3.S.6 556, M2.S.6 126,
+             M4.S.2 76, M5.S.2 4
+levels       the partition's report said FAIL: its run predates the
+             partition's routing and drc pending rows
+===========  ==============================================================
+
+Before the ECO (top_signoff_1) setup missed by 104 ps, hold by 67.8 ps,
+471 pins were over slew and the port skew was 67.6 ps; DRC had passed and
+the router had left 41 violations. The ECO's repair closed the timing and
+most of the slew; its routes, with the partition's, carry the same blind
+spot as at the partition (``runs/partition_backend.rst``, section 7).

@@ -24,27 +24,29 @@ edge.*
 
 The design is **not signed off**. The RTL is frozen (commit `f1ad41e`, plan
 section 2.8). Both levels have been taken through scan, clock tree, global
-and detailed routing, fill and GDS, and `signoff` has been run whole on
-each level in both modes. The partition routes to no violation, and its
-DRC and LVS (metal traced to the cells' pins) pass on the router's own
-database (partition_signoff_3). The ECO stage now routes the nets that its
-repair changes in a scratch session, every other wire held as a fixed
-shape (`flow/common/README.rst`, section 3): at the partition two passes
-routed to no violation and took setup from -236 ps to +5.2 ps and hold to
-+3.4 ps in sign-off (partition_signoff_4), but that database failed
-routing, DRC and LVS, since the repair session had extracted, which orders
-the wires, before writing its DEF; the extraction now has a session of its
-own and both levels' ECO runs are being repeated
-(`runs/partition_backend.rst`, section 7). The top's detailed route was
-bounded to nine passes and leaves 41 router violations, which its ECO
-routes again.
-The RTL and bench figures come from commit
-`0359e88`, whose RTL is that of `f1ad41e`; the flow figures come from the
-runs named in the table, whose commits `runs/runs.csv` lists (this
-session's back-end runs: the working tree of `8a60bca`, its scripts
-committed as `8175ab6`). Every figure
-that rests on the typical-only SRAM model or on a partition abstract is an
-estimate.
+and detailed routing, an ECO stage on the routed database, fill and GDS,
+and `signoff` has been run whole on each level in both modes. The ECO
+stage routes the nets that its repair changes in a scratch session, every
+other wire held as a fixed shape (`flow/common/README.rst`, section 3).
+It closed most of the timing and slew misses: the partition went from
+setup -236 ps, hold -5.7 ps and 178 slew pins to setup -12.7 ps, hold met
+and 2 slew pins over by 0.5 ps (partition_signoff_5), the top from setup
+-104 ps, hold -67.8 ps and 471 slew pins to setup met, hold -5.2 ps on one
+scan endpoint and 14 slew pins (top_signoff_4). Its routes are the new
+miss: the scratch router, holding the other nets as special wires, does
+not catch corner-spacing and end-of-line rules against them, so sign-off's
+routing check reads 1,163 violations at the partition and 740 at the top,
+all but 3 on a net that the ECO routed, and DRC 250 markers at the
+partition and 762 at the top; the partition's routing, DRC and LVS had
+passed on the router's own database (partition_signoff_3), and its LVS
+still passes. Both runs ended SIGNOFF FAIL: routing and drc were not yet in
+`signoff/pending` when they ran, and the top's levels check read the
+partition's FAIL. Every miss is now in `signoff/pending`. The RTL and bench figures come from commit `0359e88`,
+whose RTL is that of `f1ad41e`; the flow figures come from the runs named
+in the table, whose commits `runs/runs.csv` lists (this session's runs:
+the working tree of `d731579`, its scripts committed with these records).
+Every figure that rests on the typical-only SRAM model or on a partition
+abstract is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -57,30 +59,30 @@ estimate.
 | Partition cells at first synthesis | estimate 20,000 | 45,277 | partition_trial_4 |
 | Top cells at first synthesis | estimate 17,000 | 23,884 | top_synthesis_1 |
 | Partition utilization after global placement | 52% | 52.5% | partition_trial_4 |
-| Partition routing | no violation | 0 router violations after 8 passes (2 h 59 min), 357,008 um | partition_droute_2 |
-| Partition DRC and LVS | no violation | both passed | partition_signoff_3 |
-| Partition setup and hold, extracted (SS, FF) | no violation | -236 ps setup (98 endpoints), -5.7 ps hold (8 endpoints) | partition_signoff_3 |
-| Partition slew and capacitance | Liberty limits | 178 pins over slew, 1 over capacitance | partition_signoff_3 |
-| Partition clock slew at TT | at most 60 ps | 67.8 ps at one pin | partition_signoff_3 |
-| Partition sign-off checks | all pass | SIGNOFF OPEN: 25 passed, 6 not applicable; open (pending): slack, clocks, electrical | partition_signoff_3 |
-| Partition power and static IR drop | IR at most 1% | 27.7 mW, IR passed | partition_signoff_3 |
+| Partition routing | no violation | 0 router violations after 8 passes (2 h 59 min), 357,008 um; after the ECO (2 passes, scratch routes to 0 router violations) sign-off's routing check reads 1,163, each on an ECO-routed net | partition_droute_2, partition_signoff_5 |
+| Partition DRC and LVS | no violation | LVS passed; DRC 250 markers in 40 of 198 windows (M3.S.6 194, M2.S.6 42, M4.S.2 10, M5.S.2 4), on the ECO's routes; both passed before the ECO (partition_signoff_3) | partition_signoff_5 |
+| Partition setup and hold, extracted (SS, FF) | no violation | setup -12.7 ps (13 endpoints, lane 0 output-state select through one BUFx10 with 61 loads), hold +3.5 ps; before the ECO -236 ps and -5.7 ps | partition_signoff_5 |
+| Partition slew and capacitance | Liberty limits | 2 pins over slew at FF by 0.5 ps; capacitance passed (178 slew pins before the ECO) | partition_signoff_5 |
+| Partition clock slew at TT | at most 60 ps | 68.7 ps at one pin, 38 um from its leaf buffer | partition_signoff_5 |
+| Partition sign-off checks | all pass | SIGNOFF FAIL when run (22 passed; failed: routing, drc; open: slack, clocks, electrical); routing and drc are now in `signoff/pending` | partition_signoff_5 |
+| Partition power and static IR drop | IR at most 1% | 27.8 mW, IR passed | partition_signoff_5 |
 | Partition insertion, clock pin to registers | 210 to 250 ps | 231 to 259 ps (estimate, placement parasitics) | partition_cts_2 |
 | Partition SRAM clock pins | 30 to 40 ps before the register mean | 31.2 and 34.3 ps | partition_cts_2 |
 | Scan shift, final netlists | every chain shifts | partition 4 chains (7,781 flops), top 8 chains (37,412 flops), every bit arrived | `make scan-sim` on the final netlists |
 | Top clock tree, partition clock pins | balanced | 218.8 to 222.6 ps; registers 458 to 493 ps (slow, placement parasitics) | top_cts_2 |
 | Top SRAM clock pins | 30 to 40 ps before the register mean | 29.6, 41.4, 42.3 and 46.1 ps (three outside) | top_cts_2 |
 | Top global-route overflow (DR-8) | 0 | 45 gcells (M6 23, M4 22) | top_groute_5 |
-| Top routing | no violation | 41 router violations after 9 passes (bound), 676,266 um | top_droute_2 |
-| Top setup and hold, extracted (flow) | no violation | setup +93.6 ps, hold -57.6 ps (slow) and -61.4 ps (fast), flow report | top_final_1 |
-| Top sign-off checks | all pass | SIGNOFF OPEN: 24 passed, 4 not applicable; open (pending): routing, lvs, slack, clocks, electrical, and levels (the partition is OPEN) | top_signoff_2 |
-| Top DRC, power and IR drop | DRC clean, IR at most 1% | DRC passed (207 windows), 154 mW, IR passed | top_signoff_1 |
-| Top LVS | no short | 2 shorts (VDD and VSS to signal nets on M3) | top_signoff_1 |
-| Flat setup and hold, both levels (`make own-checks`) | no violation | func: setup -280.4 ps (SS), -26.5 ps (FF); hold -67.8 ps (SS), -48.6 ps (FF); shift: hold -67.8 / -48.6 ps | own_checks_1 |
-| Clock insertion against the plan's budgets | every segment | every segment misses its window (table in `runs/top_backend.rst`); top port to any sink at most 593.1 ps against 595 | own_checks_1 |
-| Skew over all registers of both levels | at most 100 ps | 149.9 ps (SS), 72.1 ps (FF) | own_checks_1 |
-| Utilization, final (plan's definition) | reported | partition 62.6%, top 25.5% | own_checks_1 |
-| Hold cells, final | under 10% of cell area | partition 5.05%, top 7.06% | own_checks_1 |
-| SLVT share, final | at most 32% | partition 23.0%, top 6.1% | own_checks_1 |
+| Top routing | no violation | 41 router violations after 9 passes (bound), 676,266 um; the ECO's scratch route left 21 (M3, at the grid's via stacks) and sign-off's routing check reads 740 violations, all but 3 on an ECO-routed net | top_droute_2, top_signoff_4 |
+| Top setup and hold, extracted (sign-off) | no violation | setup met at every corner; hold -5.2 ps at FF on one scan endpoint; before the ECO setup -104 ps, hold -67.8 ps | top_signoff_4 |
+| Top sign-off checks | all pass | SIGNOFF FAIL when run (23 passed; failed: drc, and levels, since the partition's report said FAIL; open: routing, lvs, slack, electrical); drc is now in `signoff/pending` | top_signoff_4 |
+| Top DRC, power and IR drop | DRC clean, IR at most 1% | DRC 762 markers in 207 of 1,035 windows (M3.S.6 556, M2.S.6 126, M4.S.2 76, M5.S.2 4) on the ECO's routes (passed before the ECO, top_signoff_1); 154.0 mW; IR passed | top_signoff_4 |
+| Top LVS | no short | 4 shorts (VDD and VSS each to three signal nets on M3, two between signal nets) | top_signoff_4 |
+| Flat setup and hold, both levels (`make own-checks`) | no violation | func: setup -8.5 ps (SS), +271.7 ps (FF); hold -6.7 ps (SS), +1.3 ps (FF); shift: hold -18.6 ps (SS), +1.3 ps (FF) | own_checks_2 |
+| Clock insertion against the plan's budgets | every segment | 14 of 15 segments miss their windows (table in `runs/top_backend.rst`) | own_checks_2 |
+| Skew over all registers of both levels | at most 100 ps | 117.8 ps (SS), 59.1 ps (FF) | own_checks_2 |
+| Utilization, final (plan's definition) | reported | partition 63.4%, top 26.2% | own_checks_2 |
+| Hold cells, final | under 10% of cell area | partition 5.31%, top 7.36% | own_checks_2 |
+| SLVT share, final | at most 32% | partition 23.1%, top 5.8% | own_checks_2 |
 
 The cell counts are 2.3 and 1.4 times the specification's estimates. The
 planned sizes were corrected to the measured counts, and the partition
@@ -90,70 +92,86 @@ outline was derived again from the measured area (211.572 x 82.08 um, die
 ### Partition
 
 The partition's detailed route ran with its passes unbounded on 11 threads
-and ended with no violation after eight passes (24,680 violations after the
-first, then 5,388, 4,321, 273, 7, 4, 4 and 0), 2 hours 59 minutes
-(`runs/partition_backend.rst`). Its sign-off run (partition_signoff_3)
-read that route with fill, without the ECO stage. Routing, DRC and LVS
-passed there; setup misses by 236 ps on a few long nets from lane 0's
-output-column select to `result_data`, hold by 5.7 ps on 8 scan-chain
-endpoints, 178 pins exceed the slew limit on long nets, and one register's
-clock pin, 38 um from its leaf buffer, has 67.8 ps of slew at TT. The ECO
-stage repaired these on extracted parasitics (setup -236 to -66 ps, hold to
-+6.0 ps, 695 cells), but its detailed route read guides for every net, as
-the database keeps them, and stood at 592,143 violations at 40% of its
-first pass, so it was stopped.
+and ended with no violation after eight passes, 2 hours 59 minutes
+(`runs/partition_backend.rst`); routing, DRC and LVS passed on it
+(partition_signoff_3). The ECO stage then repaired it in two passes, each
+with a scratch route of the changed nets alone (sections 7 of
+`runs/partition_backend.rst`). The first pass (partition_eco_7) buffered
+659 wires over 50 um and the nets over slew with 762 buffers and added 253
+hold cells; 1,956 nets were routed to no violation in three rounds (50
+minutes on 10 threads). The second (partition_eco_8) repaired on the first's
+extracted parasitics: 62 wire buffers, 6 buffers beside drivers whose nets
+were still over slew, 10 resized cells and 21 hold cells; 208 nets, to no
+violation in two rounds (33 minutes). Sign-off on the result
+(partition_signoff_5, 25 minutes) passed LVS, equivalence, power (27.8 mW),
+IR drop and every logic check; setup misses by 12.7 ps on lane 0's
+output-state select, 2 pins exceed the slew limit by 0.5 ps, one clock pin
+has 68.7 ps of slew at TT, and the ECO's routes break corner-spacing and
+end-of-line rules against the held wires (routing, DRC).
+
+A first pair of ECO passes (partition_eco_5 and 6) had extracted in the
+repair session before writing the DEF; extraction orders the wires in
+memory, and that database failed routing, DRC and LVS in sign-off
+(partition_signoff_4) with thousands of corner-spacing violations. The
+extraction now runs in a session of its own.
 
 ### Top
 
-The top was built again from its floorplan on the routed partition's
-views (`runs/top_backend.rst`). Its tree meets the partition clock pins
-within 4 ps; three of the four LLR SRAM clock pins lead the register mean
-by 41 to 46 ps, outside DR-1's 30 to 40 ps. A buffer now sits beside every
-input whose loads lay over 20 um away (61 vector load and operation ports
-drove up to 160 um of wire from the port), which took global-route setup
-from -581 to -142 ps. The detailed route was bounded to nine passes, since
-the router's stubborn-tiles pass that followed them held 41 violations
-flat and grew from 7 to 22 GB. The top's ECO stage read 70,424 guides for
-the 3,156 nets that it unrouted, after the guides of the nets that kept
-their wires were taken off, and still stood at 705,224 violations at 20% of
-its first pass; it was stopped, and the final database is the bounded
-route. Its whole sign-off run (top_signoff_1, 35 minutes) passed DRC, IR
-drop, power, bench, coverage, mutants, gate simulation, crossings, grid,
-placement and the constraint checks; routing (41 violations), LVS (2 supply
-shorts), slack (setup -104 ps on the vector load inputs, hold -67.8 ps on
-scan paths), slew (471 pins) and one port register's clock skew are in
-`signoff/pending`. Its structure, equiv and rtl failures were the interface's
-spare status and op_data bits and the partitions' scan inputs, which the
-configuration now declares; a second whole run on the same databases
-(top_signoff_2, 37 minutes) passed those three and ended SIGNOFF OPEN, every
-miss on the pending list.
+The top was built from its floorplan on the routed partition's views
+(`runs/top_backend.rst`). Its tree meets the partition clock pins within 4
+ps; three of the four LLR SRAM clock pins lead the register mean by 41 to
+46 ps, outside DR-1's 30 to 40 ps. A buffer sits beside every input whose
+loads lay over 20 um away. The detailed route was bounded to nine passes
+and left 41 violations. Its ECO (top_eco_2) read setup -103.3 ps and hold
+-67.8 ps on extracted parasitics; the port buffers' nets ran 470 to 485 um
+over 143 to 153 um of half-perimeter, a detour around the band's west end.
+`repair_design` with a 100 um wire bound added 1,654 buffers, hold repair
+102 hold cells; a global route of the unrouted nets gave them guides, since
+the incremental one did not end in the band's overflow. The scratch route
+took 3,904 nets and the 41 violations' nets to 21 violations in three
+rounds (65 minutes on 6 threads), all on M3 against the grid's via stacks.
+Sign-off on the result (top_signoff_4) passed setup at every corner,
+the port skew and clock checks, macros, IR drop, power, equivalence,
+bench, coverage, mutants, gate simulation and the constraint checks; hold
+misses by 5.2 ps at FF on one scan endpoint, 14 pins exceed the slew limit
+at SS (worst 0.54 ns), LVS finds 4 shorts, and the routing check 740
+violations, all but 3 on nets that the ECO routed; DRC finds 762 markers
+on the same routes. Its verdict was SIGNOFF FAIL (drc, and levels, since
+the partition's run predates the partition's routing and drc pending
+rows).
 
 ### What is open
 
-* The ECO stage's detailed route, at both levels (above). Until it works,
-  slack, slew and hold are repaired only before detailed routing.
-* Partition setup on the output path from lane 0's output-column select,
-  which placement leaves long; slew on long nets; one clock pin 38 um from
-  its leaf buffer (the tree's cluster diameter is 40 um).
-* The top: 41 router violations, the LLR SRAM clock leads, the long input
-  wires beyond the port buffers (a wire-length bound in `repair_design` at
-  placement is the next change), the band's west-end congestion in front of
-  the even-bank SRAMs (45 gcells).
+* The ECO's scratch route does not see corner-spacing and end-of-line
+  rules against the held wires. The next step is a round after the splice
+  that reads the router's own check of the whole database
+  (`drt::check_drc`) and routes the nets it names again.
+* Partition setup on lane 0's output-state select, which drives the 64
+  result_data muxes through one BUFx10 (61 loads): a register copy or a
+  buffer tree for it; one clock pin 38 um from its leaf buffer.
+* The top: 21 router violations at the grid's M2 to M7 via stacks on M3,
+  the LLR SRAM clock leads, the band's west-end congestion in front of the
+  even-bank SRAMs (45 gcells at global route), which also detours the port
+  wires.
 * Flat timing, the insertion table and the skew across both levels miss
-  (table above): the partition's long output path, the top's hold on scan
-  paths, every insertion segment outside its window, 149.9 ps of skew at
-  SS.
-* Pending rows must be closed by a working ECO stage and a converged top
-  route before `make signoff` from a clean checkout can be recorded.
+  (table above): 14 of 15 insertion segments outside their windows, 117.8
+  ps of skew at SS.
+* `make signoff` from a clean checkout has not been run: the partition
+  route alone takes 3 hours; `runs/signoff.csv` comes from
+  partition_signoff_5 and top_signoff_4 on built databases.
 
 Known weaknesses: two control mutants survive (a clock-gate reset term of
 one Q buffer entry and a lane enable of a finished-state gate), which no
 output shows, as far as was worked out; the per-lane write-back flags are
 checked only through the sticky status bits, which many lanes set; the
 partition's clock tree puts a BUFx24 root under each of its 612 clock gates
-(2,118 clock buffers, 879 um2); `runs/signoff.csv` was written by the
-sign-off runs named above on built databases, not by a `make signoff` from
-a clean checkout.
+(2,118 clock buffers, 879 um2); the flow's own final report reads hold
+-61.4 ps (fast) at a top LLR SRAM's write-data pin, a path that sign-off
+does not report, and the difference was not traced; `runs/signoff.csv` was
+written by the sign-off runs named above on built databases, not by a
+`make signoff` from a clean checkout. The own checks' bad-input runs
+(`make own-checks-fault`, `make scan-sim-fault`) were not repeated on this
+session's databases.
 
 ## Layout of the repository
 
@@ -182,8 +200,9 @@ The test command, which CI runs, is:
 
     make ci
 
-On this machine it passed from a clean checkout of commit `8175ab6` in 18
-minutes.
+On this machine it passed from a clean checkout of commit `d731579` in 33
+minutes, beside back-end runs on the same machine (18 minutes alone, at
+commit `8175ab6`).
 
 It runs `signoff` on lock, design, bench, coverage and mutants at the top and
 on lock, design and bench for the partition, the partition flow through

@@ -200,9 +200,8 @@ The test command, which CI runs, is:
 
     make ci
 
-On this machine it passed from a clean checkout of commit `d731579` in 33
-minutes, beside back-end runs on the same machine (18 minutes alone, at
-commit `8175ab6`).
+On this machine it passed from a clean checkout of commit `bc65238` in 18
+minutes.
 
 It runs `signoff` on lock, design, bench, coverage and mutants at the top and
 on lock, design and bench for the partition, the partition flow through

@@ -114,8 +114,23 @@ $(PARTITION_BUILD)/eco2.def: $(ECO_ROUTE_SCRIPTS) $(PARTITION_BUILD)/eco2_placed
 	    ECO_SETUP="set_routing_layers -signal M2-M6 -clock M4-M6" OPENROAD=$(OPENROAD) \
 	    $(PYTHON) flow/common/eco_rounds.py $(PARTITION_BUILD)/eco2_placed $@ $(ECO_ROUNDS),eco2_route)
 
-$(PARTITION_BUILD)/eco2.odb: $(call stamp,flow/common/eco_load.tcl) $(PARTITION_BUILD)/eco2.def
-	$(call run_stage,ECO_STEM=$(PARTITION_BUILD)/eco2_placed ECO_DEF=$(PARTITION_BUILD)/eco2.def ECO_ODB=$@ \
+# Rounds of rule check and route: the scratch route misses corner-spacing
+# and end-of-line rules against the held wires (flow/common/eco_repair.py)
+ECO_REPAIR_SCRIPTS := $(call stamp,flow/common/eco_repair.py flow/common/eco_check.py flow/common/eco_rounds.py flow/common/eco_route.py flow/common/def_splice.py)
+# No round at the partition: two rounds took its checked violations from
+# 1,884 to 1,122 and 1,019 but left 86 shorts where there had been none
+# (runs/partition_backend.rst, section 8); the check alone runs
+ECO_REPAIR_ROUNDS  := 0
+ECO_REPAIR_THREADS := 7
+
+$(PARTITION_BUILD)/eco2_repaired.def: $(ECO_REPAIR_SCRIPTS) $(PARTITION_BUILD)/eco2.def
+	$(call run_stage,ECO_CHECK_REPORT=$(PARTITION_BUILD)/reports/eco2_check.rpt FLOW_THREADS=$(ECO_REPAIR_THREADS) \
+	    ECO_REPAIR_NETS="$$(ls $(PARTITION_BUILD)/eco_placed*_nets.txt $(PARTITION_BUILD)/eco2_placed*_nets.txt | grep -v _fix)" \
+	    ECO_SETUP="set_routing_layers -signal M2-M6 -clock M4-M6" OPENROAD=$(OPENROAD) \
+	    $(PYTHON) flow/common/eco_repair.py $(PARTITION_BUILD)/eco2_placed $(PARTITION_BUILD)/eco2.def $@ $(ECO_REPAIR_ROUNDS),eco2_repair)
+
+$(PARTITION_BUILD)/eco2.odb: $(call stamp,flow/common/eco_load.tcl) $(PARTITION_BUILD)/eco2_repaired.def
+	$(call run_stage,ECO_STEM=$(PARTITION_BUILD)/eco2_placed ECO_DEF=$(PARTITION_BUILD)/eco2_repaired.def ECO_ODB=$@ \
 	    $(OPENROAD) -no_init -exit flow/common/eco_load.tcl,eco2_load)
 
 $(PARTITION_BUILD)/final.odb $(PARTITION_BUILD)/final.def $(PARTITION_BUILD)/final.v $(PARTITION_BUILD)/final.spef &: $(call stamp,flow/partition/finish.tcl) $(PARTITION_BACK) $(PARTITION_SDC) $(PARTITION_BUILD)/eco2.odb

@@ -95,8 +95,16 @@ $(TOP_BUILD)/5_eco.def: $(ECO_ROUTE_SCRIPTS) $(TOP_BUILD)/5_eco_placed.def
 	    ECO_SETUP="set_routing_layers -signal M2-M7 -clock M4-M7" OPENROAD=$(OPENROAD) \
 	    $(PYTHON) flow/common/eco_rounds.py $(TOP_BUILD)/5_eco_placed $@ $(TOP_ECO_ROUNDS),5_eco_route)
 
-$(TOP_BUILD)/5_eco.odb: $(call stamp,flow/common/eco_load.tcl) $(TOP_BUILD)/5_eco.def
-	$(call top_stage,ECO_STEM=$(TOP_BUILD)/5_eco_placed ECO_DEF=$(TOP_BUILD)/5_eco.def ECO_ODB=$@ \
+TOP_ECO_REPAIR_ROUNDS := 3
+
+$(TOP_BUILD)/5_eco_repaired.def: $(ECO_REPAIR_SCRIPTS) $(TOP_BUILD)/5_eco.def
+	$(call top_stage,ECO_CHECK_REPORT=$(TOP_BUILD)/reports/5_eco_check.rpt FLOW_THREADS=$(ECO_REPAIR_THREADS) \
+	    ECO_REPAIR_NETS="$$(ls $(TOP_BUILD)/5_eco_placed*_nets.txt | grep -v _fix)" ECO_CHECK_STRIPS=16 \
+	    ECO_SETUP="set_routing_layers -signal M2-M7 -clock M4-M7" OPENROAD=$(OPENROAD) \
+	    $(PYTHON) flow/common/eco_repair.py $(TOP_BUILD)/5_eco_placed $(TOP_BUILD)/5_eco.def $@ $(TOP_ECO_REPAIR_ROUNDS),5_eco_repair)
+
+$(TOP_BUILD)/5_eco.odb: $(call stamp,flow/common/eco_load.tcl) $(TOP_BUILD)/5_eco_repaired.def
+	$(call top_stage,ECO_STEM=$(TOP_BUILD)/5_eco_placed ECO_DEF=$(TOP_BUILD)/5_eco_repaired.def ECO_ODB=$@ \
 	    $(OPENROAD) -no_init -exit flow/common/eco_load.tcl,5_eco_load)
 
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef &: $(call stamp,flow/top/finish.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_BUILD)/5_eco.odb

@@ -387,15 +387,63 @@ clocks       68.7 ps of slew at TT at one register, 38 um from its leaf
 The scratch route ended each round with the router's count at zero, yet
 every routing violation has an ECO-routed net on one side (984 of 1,163
 with a held net on the other). The router checks the routed nets against
-the special wires of the held ones without these rules. A round after the
-splice that reads ``drt::check_drc`` on the whole database, and routes the
-nets it names again, is the next change.
+the special wires of the held ones without these rules.
 
-8. Open
+8. Rule check rounds
+====================
+
+``drt::check_drc`` reads these violations on the spliced DEF and on the
+database, and none of them at the same places once the held nets are made
+special, whether the special wires come from the scratch DEF or are made
+in the session (``build/exp_corner``, not kept): the net3936 to _00115_
+corner on M3 at (130.815, 51.437) um, and 30 further places of sign-off's
+list, read 0 violations with the held nets special and 31 or more with
+them as routed nets. Three other ways of holding the nets were tried on
+the second pass's 8-net round (section 3 of ``flow/common/README.rst``):
+special wires with each via's metal added as boxes (end-of-line seen,
+corner spacing still missed, 26 minutes), and regular nets with
+``setDoNotTouch`` and ``FIXED`` wires, everywhere or within 2 um of the
+routed nets' guides (the router's first pass took 25 to 28 minutes and
+17 GB or more; both stopped).
+
+``flow/common/eco_repair.py`` therefore checks the spliced DEF with every
+net read as a routed net (``eco_check.py``, in 8 vertical strips, since
+one check of the whole partition stopped at 41 GB) and routes the nets that
+the violations name again, a held partner of an ECO-routed net with a
+keep-out box of 10 nm around the violation. On this partition (run
+partition_repair_1, 7 threads):
+
+=====  ================================================  ==================
+Round  Routed                                            Checked after
+=====  ================================================  ==================
+--     the second pass's DEF                             1,884 (no short)
+1      949 nets, 872 with their pins' box as guide;      1,122 (70 shorts)
+       router: 8,455 after its first pass, 196 after
+       its eighth (35 minutes)
+2      673 nets; router 6,553 to 249 (30 minutes)        1,019 (86 shorts)
+=====  ================================================  ==================
+
+The checked count is ``drt::check_drc``'s, which counts each of sign-off's
+end-of-line violations up to three times (1,884 against sign-off's 1,163
+on the same DEF). The rounds took the corner spacings from 1,045 to 536
+and the end-of-line keep-outs from 615 to 278, but each round left the
+router's own violations in place: 86 shorts (M2 45, M3 22, M4 15), 84 of
+them between signal nets, where LVS had passed; 102 of their 171 net
+sides are nets routed again with only their pins' box as a guide. A third round was
+stopped. The partition keeps the second pass's DEF: ``ECO_REPAIR_ROUNDS``
+is 0, so ``eco2_repaired.def`` is ``eco2.def`` with its check
+(``reports/eco2_check.rpt``, 1,884).
+
+9. Open
 =======
 
 * Corner-spacing and end-of-line violations between the ECO's routes and
-  the held wires (section 7).
+  the held wires (sections 7 and 8). The check rounds need guides for the
+  nets that they route again (the global route's ``route.guide`` and the
+  passes' guide files, where only the pins' box was used) and a round that
+  routes the nets of shorts without keep-out boxes; a detailed route of the
+  whole repaired database (2 h 59 min before the ECO on 11 threads) would
+  avoid the held wires altogether.
 * Lane 0's output-state select drives the 64 result_data muxes through one
   BUFx10; a copy of the register or a buffer tree would take the last
   12.7 ps.

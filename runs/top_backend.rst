@@ -339,3 +339,37 @@ Before the ECO (top_signoff_1) setup missed by 104 ps, hold by 67.8 ps,
 the router had left 41 violations. The ECO's repair closed the timing and
 most of the slew; its routes, with the partition's, carry the same blind
 spot as at the partition (``runs/partition_backend.rst``, section 7).
+
+10. Rule check rounds
+=====================
+
+The top's ECO routes carry the blind spot of the partition's
+(``runs/partition_backend.rst``, section 8): the router's check does not
+apply corner spacing and most end-of-line rules between a routed net and a
+held special wire. ``flow/common/eco_repair.py`` (run top_repair_1, 3
+rounds on 7 threads, 62 minutes) checked the spliced DEF with every net
+read as a routed net (``eco_check.py``, 16 vertical strips, about 2
+minutes each check) and routed the nets that the violations name again, a
+held partner of an ECO-routed net with a keep-out box of 10 nm around the
+violation. The rounds are listed in the following table.
+
+=====  ==========================================  ======================
+Round  Routed (router: first pass, eighth pass)     Checked after
+=====  ==========================================  ======================
+--     the ECO's DEF                                1,019 (23 shorts, 1
+                                                    between signal nets)
+1      623 nets, 654 keep-out boxes (2,893, 83)     466
+2      340 nets, 192 keep-out boxes (2,160, 47)     360
+3      225 nets, 181 keep-out boxes (1,663, 42)     337 (31 shorts, 8
+                                                    between signal nets)
+=====  ==========================================  ======================
+
+Corner spacings went from 578 to 171 and end-of-line keep-outs from 305
+to 96; every violation after round 1 has a net of the last round on one
+side (231 of round 2's 360 with a held net on the other), so each round
+makes new ones where its nets pass held wires. The shorts grew: the 8
+between signal nets are on M2, the router's own violations left at the
+end of its rounds, and the supply shorts (17 VSS, 6 VDD) are on M3 at the
+grid's via stacks. The top keeps the three rounds (``5_eco_repaired.def``,
+``TOP_ECO_REPAIR_ROUNDS``); the partition keeps none, since its rounds
+left 84 shorts between signal nets where LVS had passed.

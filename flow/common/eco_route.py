@@ -17,7 +17,9 @@
 #        STEM_lefs.txt, technology LEF first), ECO_DEF_OUT, ECO_DRC (router's
 #        violation report), ECO_SETUP (Tcl ahead of the route:
 #        set_routing_layers), ECO_ROUTE_OPTIONS (further detailed_route
-#        flags), FLOW_THREADS
+#        flags), FLOW_THREADS, ECO_KEEPOUT (optional file of keep-out boxes:
+#        "net layer x0 y0 x1 y1" in database units, added to the held net's
+#        special wire in this session alone; eco_repair.py writes it)
 
 import os
 import re
@@ -107,6 +109,14 @@ if unguided:
             out.write(")\n")
     print(f"eco_route: {len(unguided)} listed nets without guides get their pins' box, first {unguided[0]}")
 
+# Keep-out boxes by held net
+keepout = {}
+if env.get("ECO_KEEPOUT"):
+    with open(env["ECO_KEEPOUT"]) as f:
+        for line in f:
+            name, layer, *corners = line.split()
+            keepout.setdefault(name, []).append((layer, [int(value) for value in corners]))
+
 held = 0
 boxes = 0
 for net in block.getNets():
@@ -135,9 +145,14 @@ for net in block.getNets():
                 odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
                                   shape.xMax(), shape.yMax(), "NONE")
             boxes += 1
+    for layer, (x0, y0, x1, y1) in keepout.pop(net.getName(), []):
+        odb.dbSBox_create(swire, block.getTech().findLayer(layer), x0, y0, x1, y1, "NONE")
+        boxes += 1
     odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
+if keepout:
+    sys.exit(f"eco_route: keep-out boxes of {len(keepout)} nets that are not held, first {sorted(keepout)[0]}")
 print(f"eco_route: {held} nets held as special wires ({boxes} boxes), "
       f"{len(routed_now)} nets to route, {time.time() - started:.0f} s")
 

@@ -1,0 +1,139 @@
+# ============================================================================
+# eco_repair.py : rule check and route rounds after the ECO
+# ============================================================================
+#
+# python3 eco_repair.py STEM IN_DEF OUT_DEF ROUNDS
+#
+# The scratch route holds every other wire as a special wire, and the
+# router's check does not apply corner spacing and most end-of-line rules
+# between a special wire and a routed one: the partition's ECO ended with no
+# router violation where sign-off's routing check read 1,163, all but 3 on
+# an ECO-routed net. Each round here checks the DEF with every net read as
+# a routed net (eco_check.py, as sign-off reads it) and routes the nets
+# that the violations name again (eco_route.py). Of a violation between a
+# net that the ECO routed (a name in ECO_REPAIR_NETS) and one that it did
+# not, only the first is routed again, and the second gets a keep-out box
+# around the violation for that route, so that the router cannot make the
+# same shape again; otherwise every named net is routed again. The result
+# is spliced (def_splice.py) and checked in the next round; OUT_DEF is the
+# last splice, and ECO_CHECK_REPORT its check.
+#
+# env: as eco_route.py (ECO_SETUP, FLOW_THREADS), OPENROAD, ECO_END_ITER
+#      (passes a round, default 8), ECO_REPAIR_NETS (files of the nets that
+#      the ECO routed), ECO_CHECK_REPORT, ECO_CHECK_STRIPS, ECO_KEEPOUT_NM
+#      (growth of the violation's box, default 10)
+
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import def_splice  # noqa: E402
+from eco_rounds import SUPPLIES, unroute  # noqa: E402
+
+BBOX = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)")
+
+
+def markers(report):
+    """Violations of a check report: (type, [nets], layer, box in um)."""
+    found = []
+    with open(report) as f:
+        lines = f.read().split("\n")
+    for i, line in enumerate(lines):
+        if not line.startswith("violation type"):
+            continue
+        sources = lines[i + 1].strip()
+        box = BBOX.search(lines[i + 2])
+        if not sources.startswith("srcs:") or not box:
+            sys.exit(f"eco_repair: violation at line {i + 1} of {report} not understood")
+        nets = [source[4:] for source in sources[5:].split()
+                if source.startswith("net:") and source[4:] not in SUPPLIES]
+        corners = [float(value) for value in box.group(1, 2, 3, 4)]
+        found.append((line.split(":", 1)[1].strip(), nets, box.group(5), corners))
+    return found
+
+
+def check(stem, def_file, report):
+    """The rule check of DEF_FILE, written to REPORT."""
+    env = dict(os.environ, ECO_STEM=stem, ECO_CHECK_DEF=def_file, ECO_CHECK_REPORT=report)
+    subprocess.run([os.environ.get("OPENROAD", "openroad"), "-python", "-exit",
+                    os.path.join(os.path.dirname(os.path.abspath(__file__)), "eco_check.py")],
+                   env=env, check=True)
+    return markers(report)
+
+
+def main():
+    stem, in_def, out_def, rounds = sys.argv[1], sys.argv[2], sys.argv[3], int(sys.argv[4])
+    report = os.environ["ECO_CHECK_REPORT"]
+    base, suffix = os.path.splitext(report)
+    passes = os.environ.get("ECO_END_ITER", "8")
+    growth = int(os.environ.get("ECO_KEEPOUT_NM", "10")) / 1000.0
+    eco_nets = set()
+    for listing in os.environ["ECO_REPAIR_NETS"].split():
+        with open(listing) as f:
+            eco_nets |= {line.strip() for line in f if line.strip()}
+
+    current = in_def
+    with open(in_def) as f:
+        lines = f.read().split("\n")
+    head, end = def_splice.sections(lines, "NETS")
+    wired = {name for name, (first, last) in def_splice.entries(lines, head, end).items()
+             if any("+ ROUTED" in line for line in lines[first:last + 1])}
+    del lines
+    for number in range(1, rounds + 1):
+        found = check(stem, current, f"{base}_{number}{suffix}")
+        print(f"eco_repair: round {number}: {len(found)} violations in {current}", flush=True)
+        if not found:
+            break
+        routed_again = set()
+        boxes = []
+        for kind, nets, layer, corners in found:
+            # a net of the special wiring or without a wire is not routed again
+            nets = [name for name in nets if name in wired]
+            ours = [name for name in nets if name in eco_nets]
+            if ours and len(ours) < len(nets):
+                routed_again.update(ours)
+                boxes += [(name, layer, corners) for name in nets if name not in ours]
+            else:
+                routed_again.update(nets)
+        round_stem = f"{stem}_fix{number}"
+        unroute(current, routed_again, f"{round_stem}.def")
+        with open(f"{round_stem}_nets.txt", "w") as f:
+            f.write("\n".join(sorted(routed_again)) + "\n")
+        shutil.copyfile(f"{stem}.guide", f"{round_stem}.guide")
+        shutil.copyfile(f"{stem}_lefs.txt", f"{round_stem}_lefs.txt")
+        keepout = f"{round_stem}_keepout.txt"
+        kept = 0
+        with open(keepout, "w") as f:
+            for name, layer, (x0, y0, x1, y1) in boxes:
+                if name in routed_again:
+                    continue
+                corners = [round(value * 1000) for value in
+                           (x0 - growth, y0 - growth, x1 + growth, y1 + growth)]
+                f.write(f"{name} {layer} {' '.join(str(value) for value in corners)}\n")
+                kept += 1
+        print(f"eco_repair: round {number}: {len(routed_again)} nets to route, "
+              f"{kept} keep-out boxes on held nets", flush=True)
+        routed = f"{round_stem}_routed.def"
+        env = dict(os.environ, ECO_STEM=round_stem, ECO_DEF_OUT=routed,
+                   ECO_DRC=f"{base}_route{number}{suffix}", ECO_KEEPOUT=keepout,
+                   ECO_ROUTE_OPTIONS=f"-droute_end_iter {passes}")
+        subprocess.run([os.environ.get("OPENROAD", "openroad"), "-python", "-exit",
+                        os.path.join(os.path.dirname(os.path.abspath(__file__)), "eco_route.py")],
+                       env=env, check=True)
+        spliced = f"{round_stem}_spliced.def"
+        sys.argv = ["def_splice", f"{round_stem}.def", routed, f"{round_stem}_nets.txt", spliced]
+        def_splice.main()
+        current = spliced
+    else:
+        found = check(stem, current, f"{base}_{rounds + 1}{suffix}")
+        number = rounds + 1
+    shutil.copyfile(current, out_def)
+    shutil.copyfile(f"{base}_{number}{suffix}", report)
+    print(f"eco_repair: {len(found)} violations left in {out_def} ({report})", flush=True)
+
+
+if __name__ == "__main__":
+    main()

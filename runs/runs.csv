@@ -48,3 +48,9 @@ partition_signoff_5,fec_partition,signoff,-12.7,,3.5,,1163,8388,2026-12-21,d7315
 top_eco_2,bearberry_fec,eco,11.7,0,6.0,,21,,2026-12-21,d731579
 top_final_2,bearberry_fec,final,93.6,0,-61.4,,21,,2026-12-21,d731579
 top_signoff_4,bearberry_fec,signoff,15.0,,-5.2,,740,5183,2026-12-21,d731579
+partition_repair_1,fec_partition,eco,,,,,1019,,2026-12-21,a7ebd0d+
+partition_repair_2,fec_partition,eco,,,,,1884,,2026-12-21,a7ebd0d+
+partition_signoff_6,fec_partition,signoff,-12.7,,3.5,,1163,8388,2026-12-21,a7ebd0d+
+top_repair_1,bearberry_fec,eco,,,,,337,,2026-12-21,a7ebd0d+
+top_final_3,bearberry_fec,final,93.6,0,-61.4,,337,,2026-12-21,a7ebd0d+
+top_signoff_5,bearberry_fec,signoff,14.2,,-11.3,,231,5182,2026-12-21,a7ebd0d+

@@ -32,6 +32,10 @@ top_eco_1       ECO             repair to hold +6.1 ps; detailed route stopped
 top_final_1     fill, GDS       extracted setup +93.6 ps, hold -57.6 / -61.4 ps
 top_signoff_1   sign-off        20 passed, 8 failed, levels open
 top_signoff_2   sign-off        OPEN: 24 passed, the rest pending
+top_eco_2       ECO             setup +11.7 ps, hold +6.0 ps; 21 router violations
+top_signoff_4   sign-off        FAIL: routing 740, DRC 762, hold -5.2 ps
+top_repair_1    check rounds    checked violations 1,019 to 337 in 3 rounds
+top_signoff_5   sign-off        OPEN: 23 passed; routing 231, DRC 430, LVS 8 shorts
 ==============  ==============  =========================================================
 
 top_cts_2, top_repair_2 and top_groute_4 are the first chain (``make
@@ -373,3 +377,33 @@ end of its rounds, and the supply shorts (17 VSS, 6 VDD) are on M3 at the
 grid's via stacks. The top keeps the three rounds (``5_eco_repaired.def``,
 ``TOP_ECO_REPAIR_ROUNDS``); the partition keeps none, since its rounds
 left 84 shorts between signal nets where LVS had passed.
+
+The whole sign-off run on the result (top_signoff_5, ``signoff run
+signoff/bearberry_fec.toml -j 8 --record``, 39 minutes), after
+partition_signoff_6 on the unchanged partition, ended::
+
+    SIGNOFF OPEN bearberry_fec (not signed off): 23 passed; open: routing, drc, lvs, slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+===========  ==============================================================
+Check        Figure (top_signoff_4 before the rounds)
+===========  ==============================================================
+routing      231: 168 corner spacing, 31 shorts, 24 EOL keep-out, 4 EOL
+             spacing, 4 metal spacing (740)
+drc          430 markers in the same 207 of 1,035 windows: M3.S.6 309,
+             M2.S.6 99, M4.S.2 20, M5.S.2 2 (762)
+lvs          8 shorts: VDD to three signal nets and VSS to three, and
+             signal pairs on M2 such as ``_01197_`` to ``net7988`` (4)
+slack        setup +14.2 ps at SS; hold -11.3 ps at FF at the same scan
+             endpoint, ``vst_data[251]`` to ``load_entries[906]`` SI (-5.2)
+electrical   14 pins over slew at SS, worst 0.54 ns (14)
+levels       the partition's report says OPEN (FAIL)
+===========  ==============================================================
+
+Power (154.0 mW), IR drop, macros, port skew, clocks, equivalence and the
+logic checks passed as before. ``make own-checks`` on the new final views
+(own_checks_3) read flat func setup -8.5 ps (SS) and +272.1 ps (FF), hold
+-6.0 ps (SS) and -0.4 ps (FF), shift hold -16.9 ps (SS) and -0.4 ps (FF),
+skew 118.9 ps (SS, fail) and 58.8 ps (FF), 14 of 15 insertion segments
+outside their windows, and the same utilization, hold-cell and SLVT
+shares as own_checks_2; ``make own-checks-fault`` and ``make
+scan-sim-fault`` failed on every bad input, as they must.

@@ -16,9 +16,9 @@ lane slices between them, pins on the south edge.*
 
 ![bearberry_fec routed](runs/images/top_routed.png)
 
-*`bearberry_fec` after its detailed route (run top_signoff_2): four
-partitions, the LLR SRAM band between P1 and P2, every port on the west
-edge.*
+*`bearberry_fec` after its ECO and three rounds of rule check and route
+(run top_final_3, signed off as top_signoff_5): four partitions, the LLR
+SRAM band between P1 and P2, every port on the west edge.*
 
 ## Status
 
@@ -27,26 +27,30 @@ section 2.8). Both levels have been taken through scan, clock tree, global
 and detailed routing, an ECO stage on the routed database, fill and GDS,
 and `signoff` has been run whole on each level in both modes. The ECO
 stage routes the nets that its repair changes in a scratch session, every
-other wire held as a fixed shape (`flow/common/README.rst`, section 3).
+other wire held as a special wire (`flow/common/README.rst`, section 3).
 It closed most of the timing and slew misses: the partition went from
 setup -236 ps, hold -5.7 ps and 178 slew pins to setup -12.7 ps, hold met
-and 2 slew pins over by 0.5 ps (partition_signoff_5), the top from setup
--104 ps, hold -67.8 ps and 471 slew pins to setup met, hold -5.2 ps on one
-scan endpoint and 14 slew pins (top_signoff_4). Its routes are the new
-miss: the scratch router, holding the other nets as special wires, does
-not catch corner-spacing and end-of-line rules against them, so sign-off's
-routing check reads 1,163 violations at the partition and 740 at the top,
-all but 3 on a net that the ECO routed, and DRC 250 markers at the
-partition and 762 at the top; the partition's routing, DRC and LVS had
-passed on the router's own database (partition_signoff_3), and its LVS
-still passes. Both runs ended SIGNOFF FAIL: routing and drc were not yet in
-`signoff/pending` when they ran, and the top's levels check read the
-partition's FAIL. Every miss is now in `signoff/pending`. The RTL and bench figures come from commit `0359e88`,
-whose RTL is that of `f1ad41e`; the flow figures come from the runs named
-in the table, whose commits `runs/runs.csv` lists (this session's runs:
-the working tree of `d731579`, its scripts committed with these records).
-Every figure that rests on the typical-only SRAM model or on a partition
-abstract is an estimate.
+and 2 slew pins over by 0.5 ps, the top from setup -104 ps, hold -67.8 ps
+and 471 slew pins to setup met, hold -11.3 ps on one scan endpoint and 14
+slew pins. Its routes are the main miss: with the held nets special, the
+router's own check does not apply corner spacing and most end-of-line
+rules between them and the routed nets (traced in
+`runs/partition_backend.rst`, section 8). Rounds that check the spliced
+result with every net routed and route the named nets again
+(`flow/common/eco_repair.py`) took the top's routing check from 740 to 231
+violations and its DRC from 762 to 430 markers, but left 8 shorts on
+M2 between signal nets (LVS reads 8 shorts, 4 before); at the partition the
+rounds left 84 such shorts where LVS had passed, so the partition keeps
+its route without them: routing 1,163 violations, DRC 250 markers, LVS
+passes. The last sign-off runs read SIGNOFF OPEN at the partition
+(partition_signoff_6: 23 passed, every miss a pending row) and SIGNOFF
+OPEN at the top (top_signoff_5: 23 passed; its levels check reads the
+partition's OPEN). The RTL and bench figures come from commit
+`0359e88`, whose RTL is that of `f1ad41e`; the flow figures come from the
+runs named in the table, whose commits `runs/runs.csv` lists (this
+session's runs: the working tree of `a7ebd0d` with the scripts of
+`8dab520`, committed with these records). Every figure that rests on the
+typical-only SRAM model or on a partition abstract is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -59,30 +63,30 @@ abstract is an estimate.
 | Partition cells at first synthesis | estimate 20,000 | 45,277 | partition_trial_4 |
 | Top cells at first synthesis | estimate 17,000 | 23,884 | top_synthesis_1 |
 | Partition utilization after global placement | 52% | 52.5% | partition_trial_4 |
-| Partition routing | no violation | 0 router violations after 8 passes (2 h 59 min), 357,008 um; after the ECO (2 passes, scratch routes to 0 router violations) sign-off's routing check reads 1,163, each on an ECO-routed net | partition_droute_2, partition_signoff_5 |
-| Partition DRC and LVS | no violation | LVS passed; DRC 250 markers in 40 of 198 windows (M3.S.6 194, M2.S.6 42, M4.S.2 10, M5.S.2 4), on the ECO's routes; both passed before the ECO (partition_signoff_3) | partition_signoff_5 |
-| Partition setup and hold, extracted (SS, FF) | no violation | setup -12.7 ps (13 endpoints, lane 0 output-state select through one BUFx10 with 61 loads), hold +3.5 ps; before the ECO -236 ps and -5.7 ps | partition_signoff_5 |
-| Partition slew and capacitance | Liberty limits | 2 pins over slew at FF by 0.5 ps; capacitance passed (178 slew pins before the ECO) | partition_signoff_5 |
-| Partition clock slew at TT | at most 60 ps | 68.7 ps at one pin, 38 um from its leaf buffer | partition_signoff_5 |
-| Partition sign-off checks | all pass | SIGNOFF FAIL when run (22 passed; failed: routing, drc; open: slack, clocks, electrical); routing and drc are now in `signoff/pending` | partition_signoff_5 |
-| Partition power and static IR drop | IR at most 1% | 27.8 mW, IR passed | partition_signoff_5 |
+| Partition routing | no violation | 0 router violations after 8 passes (2 h 59 min), 357,008 um; after the ECO (2 passes, scratch routes to 0 router violations) sign-off's routing check reads 1,163, each on an ECO-routed net; check rounds after the ECO were tried and are off, since they left 84 shorts (`runs/partition_backend.rst`, section 8) | partition_droute_2, partition_signoff_6 |
+| Partition DRC and LVS | no violation | LVS passed; DRC 250 markers in 40 of 198 windows (M3.S.6 194, M2.S.6 42, M4.S.2 10, M5.S.2 4), on the ECO's routes; both passed before the ECO (partition_signoff_3) | partition_signoff_6 |
+| Partition setup and hold, extracted (SS, FF) | no violation | setup -12.7 ps (13 endpoints, lane 0 output-state select through one BUFx10 with 61 loads), hold +3.5 ps; before the ECO -236 ps and -5.7 ps | partition_signoff_6 |
+| Partition slew and capacitance | Liberty limits | 2 pins over slew at FF by 0.5 ps; capacitance passed (178 slew pins before the ECO) | partition_signoff_6 |
+| Partition clock slew at TT | at most 60 ps | 68.7 ps at one pin, 38 um from its leaf buffer | partition_signoff_6 |
+| Partition sign-off checks | all pass | SIGNOFF OPEN (23 passed; open: routing, drc, slack, clocks, electrical, each a pending row); partition_signoff_5 on the same database had read FAIL, before routing and drc were pending rows | partition_signoff_6 |
+| Partition power and static IR drop | IR at most 1% | 27.8 mW, IR passed | partition_signoff_6 |
 | Partition insertion, clock pin to registers | 210 to 250 ps | 231 to 259 ps (estimate, placement parasitics) | partition_cts_2 |
 | Partition SRAM clock pins | 30 to 40 ps before the register mean | 31.2 and 34.3 ps | partition_cts_2 |
 | Scan shift, final netlists | every chain shifts | partition 4 chains (7,781 flops), top 8 chains (37,412 flops), every bit arrived | `make scan-sim` on the final netlists |
 | Top clock tree, partition clock pins | balanced | 218.8 to 222.6 ps; registers 458 to 493 ps (slow, placement parasitics) | top_cts_2 |
 | Top SRAM clock pins | 30 to 40 ps before the register mean | 29.6, 41.4, 42.3 and 46.1 ps (three outside) | top_cts_2 |
 | Top global-route overflow (DR-8) | 0 | 45 gcells (M6 23, M4 22) | top_groute_5 |
-| Top routing | no violation | 41 router violations after 9 passes (bound), 676,266 um; the ECO's scratch route left 21 (M3, at the grid's via stacks) and sign-off's routing check reads 740 violations, all but 3 on an ECO-routed net | top_droute_2, top_signoff_4 |
-| Top setup and hold, extracted (sign-off) | no violation | setup met at every corner; hold -5.2 ps at FF on one scan endpoint; before the ECO setup -104 ps, hold -67.8 ps | top_signoff_4 |
-| Top sign-off checks | all pass | SIGNOFF FAIL when run (23 passed; failed: drc, and levels, since the partition's report said FAIL; open: routing, lvs, slack, electrical); drc is now in `signoff/pending` | top_signoff_4 |
-| Top DRC, power and IR drop | DRC clean, IR at most 1% | DRC 762 markers in 207 of 1,035 windows (M3.S.6 556, M2.S.6 126, M4.S.2 76, M5.S.2 4) on the ECO's routes (passed before the ECO, top_signoff_1); 154.0 mW; IR passed | top_signoff_4 |
-| Top LVS | no short | 4 shorts (VDD and VSS each to three signal nets on M3, two between signal nets) | top_signoff_4 |
-| Flat setup and hold, both levels (`make own-checks`) | no violation | func: setup -8.5 ps (SS), +271.7 ps (FF); hold -6.7 ps (SS), +1.3 ps (FF); shift: hold -18.6 ps (SS), +1.3 ps (FF) | own_checks_2 |
-| Clock insertion against the plan's budgets | every segment | 14 of 15 segments miss their windows (table in `runs/top_backend.rst`) | own_checks_2 |
-| Skew over all registers of both levels | at most 100 ps | 117.8 ps (SS), 59.1 ps (FF) | own_checks_2 |
-| Utilization, final (plan's definition) | reported | partition 63.4%, top 26.2% | own_checks_2 |
-| Hold cells, final | under 10% of cell area | partition 5.31%, top 7.36% | own_checks_2 |
-| SLVT share, final | at most 32% | partition 23.1%, top 5.8% | own_checks_2 |
+| Top routing | no violation | 41 router violations after 9 passes (bound), 676,266 um; the ECO's scratch route left 21 (M3, at the grid's via stacks) and sign-off's routing check read 740 violations, all but 3 on an ECO-routed net; after three check rounds 231 (168 corner spacing, 31 shorts, 24 EOL keep-out, 8 other) | top_droute_2, top_signoff_4, top_signoff_5 |
+| Top setup and hold, extracted (sign-off) | no violation | setup met at every corner; hold -11.3 ps at FF on one scan endpoint (-5.2 ps before the check rounds); before the ECO setup -104 ps, hold -67.8 ps | top_signoff_5 |
+| Top sign-off checks | all pass | SIGNOFF OPEN (23 passed; open: routing, drc, lvs, slack, electrical, each a pending row, and levels, which reads the partition's OPEN); top_signoff_4 had read FAIL | top_signoff_5 |
+| Top DRC, power and IR drop | DRC clean, IR at most 1% | DRC 430 markers in the 207 of 1,035 windows that the deck ran on (M3.S.6 309, M2.S.6 99, M4.S.2 20, M5.S.2 2), 762 before the check rounds (passed before the ECO, top_signoff_1); 154.0 mW; IR passed | top_signoff_5 |
+| Top LVS | no short | 8 shorts: VDD and VSS each to three signal nets on M3 at the grid's via stacks, and signal pairs on M2 left by the last check round's router (4 before the rounds) | top_signoff_5 |
+| Flat setup and hold, both levels (`make own-checks`) | no violation | func: setup -8.5 ps (SS), +272.1 ps (FF); hold -6.0 ps (SS), -0.4 ps (FF); shift: hold -16.9 ps (SS), -0.4 ps (FF) | own_checks_3 |
+| Clock insertion against the plan's budgets | every segment | 14 of 15 segments miss their windows (table in `runs/top_backend.rst`, own_checks_2) | own_checks_3 |
+| Skew over all registers of both levels | at most 100 ps | 118.9 ps (SS), 58.8 ps (FF) | own_checks_3 |
+| Utilization, final (plan's definition) | reported | partition 63.4%, top 26.2% | own_checks_3 |
+| Hold cells, final | under 10% of cell area | partition 5.31%, top 7.36% | own_checks_3 |
+| SLVT share, final | at most 32% | partition 23.1%, top 5.8% | own_checks_3 |
 
 The cell counts are 2.3 and 1.4 times the specification's estimates. The
 planned sizes were corrected to the measured counts, and the partition
@@ -107,7 +111,12 @@ violation in two rounds (33 minutes). Sign-off on the result
 IR drop and every logic check; setup misses by 12.7 ps on lane 0's
 output-state select, 2 pins exceed the slew limit by 0.5 ps, one clock pin
 has 68.7 ps of slew at TT, and the ECO's routes break corner-spacing and
-end-of-line rules against the held wires (routing, DRC).
+end-of-line rules against the held wires (routing, DRC). Rounds of rule
+check and route after the ECO (partition_repair_1) took the router's
+checked count from 1,884 to 1,019 in two rounds but left 86 shorts, 84 of
+them between signal nets; they are off at the partition, and sign-off on
+the unchanged database (partition_signoff_6) read SIGNOFF OPEN with every
+miss a pending row.
 
 A first pair of ECO passes (partition_eco_5 and 6) had extracted in the
 repair session before writing the DEF; extraction orders the wires in
@@ -138,27 +147,35 @@ at SS (worst 0.54 ns), LVS finds 4 shorts, and the routing check 740
 violations, all but 3 on nets that the ECO routed; DRC finds 762 markers
 on the same routes. Its verdict was SIGNOFF FAIL (drc, and levels, since
 the partition's run predates the partition's routing and drc pending
-rows).
+rows). Three rounds of rule check and route (top_repair_1, 62 minutes on 7
+threads) then took the router's checked count from 1,019 to 337; sign-off
+on the result (top_signoff_5) read 231 routing violations, DRC 430
+markers, 8 LVS shorts and hold -11.3 ps at the same scan endpoint
+(`runs/top_backend.rst`, section 10).
 
 ### What is open
 
 * The ECO's scratch route does not see corner-spacing and end-of-line
-  rules against the held wires. The next step is a round after the splice
-  that reads the router's own check of the whole database
-  (`drt::check_drc`) and routes the nets it names again.
+  rules against the held wires, and the check rounds that follow it
+  converge slowly (each round's nets make new violations against held
+  wires) and leave the router's shorts. Next: guides for the nets routed
+  again (872 of the partition's 949 had only their pins' box), a last
+  round for the nets of shorts without keep-out boxes, or a whole detailed
+  route of the repaired database.
 * Partition setup on lane 0's output-state select, which drives the 64
   result_data muxes through one BUFx10 (61 loads): a register copy or a
   buffer tree for it; one clock pin 38 um from its leaf buffer.
-* The top: 21 router violations at the grid's M2 to M7 via stacks on M3,
+* The top: shorts on M3 at the grid's M2 to M7 via stacks, hold -11.3 ps
+  and 14 slew pins,
   the LLR SRAM clock leads, the band's west-end congestion in front of the
   even-bank SRAMs (45 gcells at global route), which also detours the port
   wires.
 * Flat timing, the insertion table and the skew across both levels miss
   (table above): 14 of 15 insertion segments outside their windows, 117.8
-  ps of skew at SS.
+  ps of skew at SS (118.9 ps in own_checks_3).
 * `make signoff` from a clean checkout has not been run: the partition
   route alone takes 3 hours; `runs/signoff.csv` comes from
-  partition_signoff_5 and top_signoff_4 on built databases.
+  partition_signoff_5 and top_signoff_5 on built databases.
 
 Known weaknesses: two control mutants survive (a clock-gate reset term of
 one Q buffer entry and a lane enable of a finished-state gate), which no
@@ -169,9 +186,11 @@ partition's clock tree puts a BUFx24 root under each of its 612 clock gates
 -61.4 ps (fast) at a top LLR SRAM's write-data pin, a path that sign-off
 does not report, and the difference was not traced; `runs/signoff.csv` was
 written by the sign-off runs named above on built databases, not by a
-`make signoff` from a clean checkout. The own checks' bad-input runs
-(`make own-checks-fault`, `make scan-sim-fault`) were not repeated on this
-session's databases.
+`make signoff` from a clean checkout; the check rounds after the ECO add
+shorts where the router cannot resolve its own violations. The own checks'
+and the scan simulation's bad-input runs (`make own-checks-fault`, `make
+scan-sim-fault`) were run again on the final views of own_checks_3: each
+check failed on its bad input, as it must.
 
 ## Layout of the repository
 
@@ -200,8 +219,8 @@ The test command, which CI runs, is:
 
     make ci
 
-On this machine it passed from a clean checkout of commit `bc65238` in 18
-minutes.
+On this machine it passed from a clean checkout of commit `8dab520` in 18
+minutes, beside a sign-off run.
 
 It runs `signoff` on lock, design, bench, coverage and mutants at the top and
 on lock, design and bench for the partition, the partition flow through
@@ -218,7 +237,7 @@ targets:
 | `make partition-cts`, `-groute`, `-droute`, `-final`, `-gds` | the partition's back-end stages, each from the one before (`DROUTE_END_ITER` bounds the detailed route's passes, `FLOW_THREADS` sets the threads) |
 | `make partition-views` | abstract LEF and one Liberty view per corner of the routed partition |
 | `make partition-placed-views` | the same of the placed partition, for the top's constraint check in CI |
-| `make partition-eco`, `make top-eco` | repair on extracted parasitics (two passes at the partition), then a scratch detailed route of the changed nets alone with every other wire held, in rounds, spliced into the repaired database (`flow/common/README.rst`, section 3) |
+| `make partition-eco`, `make top-eco` | repair on extracted parasitics (two passes at the partition), then a scratch detailed route of the changed nets alone with every other wire held, in rounds, spliced into the repaired database, then rounds of rule check and route again (three at the top, none at the partition; `flow/common/README.rst`, section 3) |
 | `make top-place`, `make top-groute`, `make top-droute`, `make top-final` | the same for `bearberry_fec` with the partition's views; `top-final` streams the GDS with the partition's layout |
 | `make signoff` | both levels to GDS and views, `signoff` on each level, the scan shift simulation and the own checks (`SIGNOFF_RECORD=--record` writes `runs/signoff.csv`) |
 | `make scan-sim` | scan shift simulation through every chain of both levels' final netlists |

@@ -399,6 +399,13 @@ electrical   14 pins over slew at SS, worst 0.54 ns (14)
 levels       the partition's report says OPEN (FAIL)
 ===========  ==============================================================
 
+A trial after the run (``build/exp_shorts``, not kept, not in the flow):
+the 15 nets of the 8 signal shorts of round 3's check, routed again alone
+with ``eco_route.py`` and no keep-out box on 8 threads (128 s, 1 router
+violation left, a VDD short), then checked: 345 violations, no short
+between signal nets, supply shorts 23 to 22. A last round of this kind in
+``eco_repair.py`` is the next change.
+
 Power (154.0 mW), IR drop, macros, port skew, clocks, equivalence and the
 logic checks passed as before. ``make own-checks`` on the new final views
 (own_checks_3) read flat func setup -8.5 ps (SS) and +272.1 ps (FF), hold

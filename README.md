@@ -158,10 +158,12 @@ markers, 8 LVS shorts and hold -11.3 ps at the same scan endpoint
 * The ECO's scratch route does not see corner-spacing and end-of-line
   rules against the held wires, and the check rounds that follow it
   converge slowly (each round's nets make new violations against held
-  wires) and leave the router's shorts. Next: guides for the nets routed
-  again (872 of the partition's 949 had only their pins' box), a last
-  round for the nets of shorts without keep-out boxes, or a whole detailed
-  route of the repaired database.
+  wires) and leave the router's shorts. Next: a last round for the nets
+  of shorts without keep-out boxes (a trial on the top's result removed
+  all 8 signal shorts and added 8 other violations, `runs/top_backend.rst`
+  section 10), guides for the nets routed again (872 of the partition's
+  949 had only their pins' box), or a whole detailed route of the repaired
+  database.
 * Partition setup on lane 0's output-state select, which drives the 64
   result_data muxes through one BUFx10 (61 loads): a register copy or a
   buffer tree for it; one clock pin 38 um from its leaf buffer.

@@ -117,15 +117,17 @@ $(PARTITION_BUILD)/eco2.def: $(ECO_ROUTE_SCRIPTS) $(PARTITION_BUILD)/eco2_placed
 # Rounds of rule check and route: the scratch route misses corner-spacing
 # and end-of-line rules against the held wires (flow/common/eco_repair.py)
 ECO_REPAIR_SCRIPTS := $(call stamp,flow/common/eco_repair.py flow/common/eco_check.py flow/common/eco_rounds.py flow/common/eco_route.py flow/common/def_splice.py)
-# No round at the partition: two rounds took its checked violations from
-# 1,884 to 1,122 and 1,019 but left 86 shorts where there had been none
-# (runs/partition_backend.rst, section 8); the check alone runs
-ECO_REPAIR_ROUNDS  := 0
+# Two rounds took the partition's checked violations from 1,884 to 1,122
+# and 1,019 but left 86 shorts where there had been none
+# (runs/partition_backend.rst, section 8); a last round routes the nets of
+# the shorts between signal nets again without keep-out boxes
+ECO_REPAIR_ROUNDS  := 2
 ECO_REPAIR_THREADS := 7
 
 $(PARTITION_BUILD)/eco2_repaired.def: $(ECO_REPAIR_SCRIPTS) $(PARTITION_BUILD)/eco2.def
-	$(call run_stage,ECO_CHECK_REPORT=$(PARTITION_BUILD)/reports/eco2_check.rpt FLOW_THREADS=$(ECO_REPAIR_THREADS) \
+	$(call run_stage,ECO_CHECK_REPORT=$(PARTITION_BUILD)/reports/eco2_check.rpt FLOW_THREADS=$(ECO_REPAIR_THREADS) ECO_SHORT_ROUND=1 \
 	    ECO_REPAIR_NETS="$$(ls $(PARTITION_BUILD)/eco_placed*_nets.txt $(PARTITION_BUILD)/eco2_placed*_nets.txt | grep -v _fix)" \
+	    ECO_REPAIR_GUIDES=$(PARTITION_BUILD)/eco_placed.guide \
 	    ECO_SETUP="set_routing_layers -signal M2-M6 -clock M4-M6" OPENROAD=$(OPENROAD) \
 	    $(PYTHON) flow/common/eco_repair.py $(PARTITION_BUILD)/eco2_placed $(PARTITION_BUILD)/eco2.def $@ $(ECO_REPAIR_ROUNDS),eco2_repair)
 

@@ -98,7 +98,7 @@ $(TOP_BUILD)/5_eco.def: $(ECO_ROUTE_SCRIPTS) $(TOP_BUILD)/5_eco_placed.def
 TOP_ECO_REPAIR_ROUNDS := 3
 
 $(TOP_BUILD)/5_eco_repaired.def: $(ECO_REPAIR_SCRIPTS) $(TOP_BUILD)/5_eco.def
-	$(call top_stage,ECO_CHECK_REPORT=$(TOP_BUILD)/reports/5_eco_check.rpt FLOW_THREADS=$(ECO_REPAIR_THREADS) \
+	$(call top_stage,ECO_CHECK_REPORT=$(TOP_BUILD)/reports/5_eco_check.rpt FLOW_THREADS=$(ECO_REPAIR_THREADS) ECO_SHORT_ROUND=1 \
 	    ECO_REPAIR_NETS="$$(ls $(TOP_BUILD)/5_eco_placed*_nets.txt | grep -v _fix)" ECO_CHECK_STRIPS=16 \
 	    ECO_SETUP="set_routing_layers -signal M2-M7 -clock M4-M7" OPENROAD=$(OPENROAD) \
 	    $(PYTHON) flow/common/eco_repair.py $(TOP_BUILD)/5_eco_placed $(TOP_BUILD)/5_eco.def $@ $(TOP_ECO_REPAIR_ROUNDS),5_eco_repair)

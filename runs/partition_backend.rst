@@ -429,24 +429,94 @@ on the same DEF). The rounds took the corner spacings from 1,045 to 536
 and the end-of-line keep-outs from 615 to 278, but each round left the
 router's own violations in place: 86 shorts (M2 45, M3 22, M4 15), 84 of
 them between signal nets, where LVS had passed; 102 of their 171 net
-sides are nets routed again with only their pins' box as a guide. A third round was
-stopped. The partition keeps the second pass's DEF: ``ECO_REPAIR_ROUNDS``
-is 0, so ``eco2_repaired.def`` is ``eco2.def`` with its check
-(``reports/eco2_check.rpt``, 1,884).
+sides are nets routed again with only their pins' box as a guide. A third
+round was stopped, and the partition kept the second pass's DEF.
 
-9. Open
-=======
+Three changes to ``eco_repair.py`` followed. A net routed again takes the
+guides of both passes, merged net by net (``ECO_REPAIR_GUIDES``: the first
+pass's ``eco_placed.guide`` holds the global route of every net, the
+second's only its own 208 nets). A clock net is held with a keep-out box
+wherever its partner is a signal net, since the top's rounds had routed a
+clock net again three times (``runs/top_backend.rst``, section 11). A last
+round routes the nets of each short between two signal nets again without
+keep-out boxes (``ECO_SHORT_ROUND``). With two rounds and the last one
+(run partition_repair_3, 7 threads, 54 minutes):
+
+=====  ================================================  ==================
+Round  Routed                                            Checked after
+=====  ================================================  ==================
+--     the second pass's DEF                             1,884 (no short)
+1      951 nets (15 clock nets), 1,104 keep-out boxes    1,150 (28 shorts,
+                                                         27 between signal
+                                                         nets)
+2      659 nets (8 clock nets), 483 keep-out boxes       1,039 (17 shorts,
+                                                         16 between signal
+                                                         nets)
+3      the 26 nets of the 16 shorts, no keep-out box     1,049 (3 shorts, 2
+                                                         between signal
+                                                         nets)
+=====  ================================================  ==================
+
+The guides took the shorts after round 2 from 86 to 17 (the corner
+spacings from 536 to 540 and the end-of-line keep-outs from 278 to 354 are
+about as before), and the last round left 2 shorts between signal nets.
+The partition keeps the three rounds (``ECO_REPAIR_ROUNDS`` 2 and the last
+round); its sign-off runs on the result are partition_signoff_7 and 8 (section 9).
+
+The router's own incremental mode was tried as well, before these rounds:
+the second pass's database read with every wire, its 208 unrouted nets
+routed in ripup mode INCR and the rest mended by passes in mode DRC. The
+first pass took 31 minutes and left 6,891 violations, the first mending
+pass 30 minutes and 6,312 (stopped); section 3 of
+``flow/common/README.rst`` lists it with the top's trials.
+
+9. Sign-off after the rounds
+============================
+
+``flow.mk`` then built ``eco2.odb``, ``final.*``, the GDS and the three
+views from ``eco2_repaired.def`` (4 stages, under 2 minutes). The first
+sign-off run on the result (partition_signoff_7, 10 minutes) read FAIL on
+two items of bookkeeping: the electrical check passed, so its pending row
+failed until removed, and LVS, which had passed, found 3 shorts. With the
+electrical row removed and a row for the shorts, the whole run again
+(partition_signoff_8, ``signoff run signoff/fec_partition.toml -j 10
+--record``, 8 minutes) ended::
+
+    SIGNOFF OPEN fec_partition (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+===========  ==============================================================
+Check        Figure (partition_signoff_6 before the rounds)
+===========  ==============================================================
+routing      685: corner spacing 547 (M2 155, M3 374, M4 15, M5 3),
+             end-of-line keep-out 102, end-of-line spacing 23, metal
+             spacing 3 (1,163)
+drc          137 markers in the 40 of 198 windows that the deck ran on:
+             M3.S.6 92, M2.S.6 33, M4.S.2 12 (250)
+lvs          3 shorts: VDD to ``_07249_``, ``net5204`` to ``net5324``,
+             ``_12000_`` to ``net10799`` (passed)
+slack        setup -11.2 ps at func SS, 18 endpoints, lane 0's
+             output-state select to ``result_data[56]`` (-12.7 ps, 13
+             endpoints); hold +3.2 ps (+3.5)
+electrical   passed (2 pins at FF over by 0.5 ps)
+clocks       one clock pin at 68.8 ps of slew at TT (68.7)
+===========  ==============================================================
+
+Power (27.8 mW), IR drop, equivalence, the bench and the other checks
+passed as before; ``runs/signoff.csv`` holds partition_signoff_8's figures.
+
+10. Open
+========
 
 * Corner-spacing and end-of-line violations between the ECO's routes and
-  the held wires (sections 7 and 8). The check rounds need guides for the
-  nets that they route again (the global route's ``route.guide`` and the
-  passes' guide files, where only the pins' box was used) and a round that
-  routes the nets of shorts without keep-out boxes; a detailed route of the
-  whole repaired database (2 h 59 min before the ECO on 11 threads) would
-  avoid the held wires altogether.
+  the held wires (sections 7 and 8): 685 after the rounds. Each round makes
+  new ones where its nets pass held wires, so the rounds level off near
+  1,000 checked violations; a detailed route of the whole repaired database
+  (2 h 59 min before the ECO on 11 threads) would avoid the held wires
+  altogether. The last round left 2 shorts between signal nets and one
+  to VDD.
 * Lane 0's output-state select drives the 64 result_data muxes through one
   BUFx10; a copy of the register or a buffer tree would take the last
-  12.7 ps.
+  11.2 ps.
 * The SRAM pin corners are congested. A wider halo on the pin side of the
   SRAMs, or a partial placement blockage there, is the next floorplan change.
 * The tree's root buffer under every clock gate costs area and insertion.

@@ -54,3 +54,8 @@ partition_signoff_6,fec_partition,signoff,-12.7,,3.5,,1163,8388,2026-12-21,a7ebd
 top_repair_1,bearberry_fec,eco,,,,,337,,2026-12-21,a7ebd0d+
 top_final_3,bearberry_fec,final,93.6,0,-61.4,,337,,2026-12-21,a7ebd0d+
 top_signoff_5,bearberry_fec,signoff,14.2,,-11.3,,231,5182,2026-12-21,a7ebd0d+
+partition_repair_3,fec_partition,eco,,,,,1049,,2026-12-21,f83ceb4+
+top_repair_3,bearberry_fec,eco,,,,,317,,2026-12-21,f83ceb4+
+partition_signoff_7,fec_partition,signoff,-11.2,,3.2,,685,8388,2026-12-21,f83ceb4+
+top_final_4,bearberry_fec,final,192.7,0,-61.4,,317,,2026-12-21,f83ceb4+
+partition_signoff_8,fec_partition,signoff,-11.2,,3.2,,685,8388,2026-12-22,f83ceb4+

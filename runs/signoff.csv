@@ -20,10 +20,10 @@ fec_partition,core_area_um2,16736.2
 fec_partition,die_area_um2,17365.8
 fec_partition,excepted_endpoints,0
 fec_partition,exceptions,1
-fec_partition,hold_slack_ns,0.003543
+fec_partition,hold_slack_ns,0.003152
 fec_partition,period_ns,1.176
-fec_partition,power_mw,27.7999
-fec_partition,setup_slack_ns,-0.01269
+fec_partition,power_mw,27.8024
+fec_partition,setup_slack_ns,-0.011169
 fec_partition,synth_cells,45275
 fec_partition,timed_endpoints,42067
-fec_partition,wire_length_um,356176
+fec_partition,wire_length_um,356489

@@ -14,14 +14,28 @@
 # net that the ECO routed (a name in ECO_REPAIR_NETS) and one that it did
 # not, only the first is routed again, and the second gets a keep-out box
 # around the violation for that route, so that the router cannot make the
-# same shape again; otherwise every named net is routed again. The result
-# is spliced (def_splice.py) and checked in the next round; OUT_DEF is the
-# last splice, and ECO_CHECK_REPORT its check.
+# same shape again; otherwise every named net is routed again. A clock net
+# is held in the same way wherever a net of the violation is not a clock
+# net: the rounds routed the top's clock net of a skid buffer's leaf again
+# three times, and the hold slack of its registers fell from -5.2 to -11.3
+# ps (top_signoff_4, top_signoff_5). The result is spliced (def_splice.py)
+# and checked in the next round.
+#
+# After the rounds, a last round routes again the nets of each short
+# between two signal nets, without keep-out boxes (ECO_SHORT_ROUND=1): the
+# top's third round left 8 such shorts on M2, and their 15 nets routed
+# again alone left none (build/exp_shorts, 345 violations checked after
+# it). OUT_DEF is the last splice, and ECO_CHECK_REPORT its check.
 #
 # env: as eco_route.py (ECO_SETUP, FLOW_THREADS), OPENROAD, ECO_END_ITER
 #      (passes a round, default 8), ECO_REPAIR_NETS (files of the nets that
 #      the ECO routed), ECO_CHECK_REPORT, ECO_CHECK_STRIPS, ECO_KEEPOUT_NM
-#      (growth of the violation's box, default 10)
+#      (growth of the violation's box, default 10), ECO_SHORT_ROUND (1: the
+#      last round for shorts between signal nets, default 0),
+#      ECO_REPAIR_GUIDES (optional: guide files, earliest first, merged net by
+#      net with STEM.guide last, for the nets routed again; the partition's
+#      second pass hands off guides of its own 208 nets alone, and 872 of the
+#      949 nets of its first round were routed with their pins' box)
 
 import os
 import re
@@ -64,6 +78,27 @@ def check(stem, def_file, report):
     return markers(report)
 
 
+def read_guides(path):
+    """Guides of a guide file: {net: its lines}."""
+    found = {}
+    with open(path) as f:
+        name = None
+        for line in f:
+            text = line.strip()
+            if name is None:
+                if not text:
+                    continue
+                name = text
+                found[name] = [line]
+                continue
+            found[name].append(line)
+            if text == ")":
+                name = None
+    if name is not None:
+        sys.exit(f"eco_repair: {path} ends inside the guides of {name}")
+    return found
+
+
 def main():
     stem, in_def, out_def, rounds = sys.argv[1], sys.argv[2], sys.argv[3], int(sys.argv[4])
     report = os.environ["ECO_CHECK_REPORT"]
@@ -75,34 +110,57 @@ def main():
         with open(listing) as f:
             eco_nets |= {line.strip() for line in f if line.strip()}
 
+    guide_file = f"{stem}.guide"
+    if os.environ.get("ECO_REPAIR_GUIDES"):
+        merged = {}
+        for path in os.environ["ECO_REPAIR_GUIDES"].split() + [f"{stem}.guide"]:
+            merged.update(read_guides(path))
+        guide_file = f"{stem}_repair.guide"
+        with open(guide_file, "w") as f:
+            for name in sorted(merged):
+                f.writelines(merged[name])
+        print(f"eco_repair: guides of {len(merged)} nets in {guide_file}", flush=True)
+
     current = in_def
     with open(in_def) as f:
         lines = f.read().split("\n")
     head, end = def_splice.sections(lines, "NETS")
-    wired = {name for name, (first, last) in def_splice.entries(lines, head, end).items()
-             if any("+ ROUTED" in line for line in lines[first:last + 1])}
+    wired = set()
+    clocks = set()
+    for name, (first, last) in def_splice.entries(lines, head, end).items():
+        text = " ".join(lines[first:last + 1])
+        if "+ ROUTED" in text:
+            wired.add(name)
+        if "+ USE CLOCK" in text:
+            clocks.add(name)
     del lines
-    for number in range(1, rounds + 1):
-        found = check(stem, current, f"{base}_{number}{suffix}")
-        print(f"eco_repair: round {number}: {len(found)} violations in {current}", flush=True)
-        if not found:
-            break
+    short_round = os.environ.get("ECO_SHORT_ROUND", "0") == "1"
+    def route_round(number, current, found, shorts_only):
+        """Route again the nets that FOUND names; the spliced DEF."""
         routed_again = set()
         boxes = []
         for kind, nets, layer, corners in found:
             # a net of the special wiring or without a wire is not routed again
             nets = [name for name in nets if name in wired]
-            ours = [name for name in nets if name in eco_nets]
+            if shorts_only:
+                if kind == "Short" and len(nets) >= 2:
+                    routed_again.update(nets)
+                continue
+            movable = [name for name in nets if name not in clocks]
+            ours = [name for name in movable if name in eco_nets]
             if ours and len(ours) < len(nets):
-                routed_again.update(ours)
-                boxes += [(name, layer, corners) for name in nets if name not in ours]
+                again = ours
+            elif movable and len(movable) < len(nets):
+                again = movable
             else:
-                routed_again.update(nets)
+                again = nets
+            routed_again.update(again)
+            boxes += [(name, layer, corners) for name in nets if name not in again]
         round_stem = f"{stem}_fix{number}"
         unroute(current, routed_again, f"{round_stem}.def")
         with open(f"{round_stem}_nets.txt", "w") as f:
             f.write("\n".join(sorted(routed_again)) + "\n")
-        shutil.copyfile(f"{stem}.guide", f"{round_stem}.guide")
+        shutil.copyfile(guide_file, f"{round_stem}.guide")
         shutil.copyfile(f"{stem}_lefs.txt", f"{round_stem}_lefs.txt")
         keepout = f"{round_stem}_keepout.txt"
         kept = 0
@@ -115,7 +173,10 @@ def main():
                 f.write(f"{name} {layer} {' '.join(str(value) for value in corners)}\n")
                 kept += 1
         print(f"eco_repair: round {number}: {len(routed_again)} nets to route, "
+              f"{len(routed_again & clocks)} of them clock nets, "
               f"{kept} keep-out boxes on held nets", flush=True)
+        if not routed_again:
+            return current
         routed = f"{round_stem}_routed.def"
         env = dict(os.environ, ECO_STEM=round_stem, ECO_DEF_OUT=routed,
                    ECO_DRC=f"{base}_route{number}{suffix}", ECO_KEEPOUT=keepout,
@@ -126,10 +187,27 @@ def main():
         spliced = f"{round_stem}_spliced.def"
         sys.argv = ["def_splice", f"{round_stem}.def", routed, f"{round_stem}_nets.txt", spliced]
         def_splice.main()
-        current = spliced
+        return spliced
+
+    number = 0
+    found = None
+    for number in range(1, rounds + 1):
+        found = check(stem, current, f"{base}_{number}{suffix}")
+        print(f"eco_repair: round {number}: {len(found)} violations in {current}", flush=True)
+        if not found:
+            break
+        current = route_round(number, current, found, False)
     else:
-        found = check(stem, current, f"{base}_{rounds + 1}{suffix}")
         number = rounds + 1
+        found = check(stem, current, f"{base}_{number}{suffix}")
+        print(f"eco_repair: after {rounds} rounds: {len(found)} violations in {current}", flush=True)
+        shorts = sum(1 for kind, nets, layer, corners in found
+                     if kind == "Short" and len([name for name in nets if name in wired]) >= 2)
+        if short_round and shorts:
+            print(f"eco_repair: round {number}: {shorts} shorts between signal nets", flush=True)
+            current = route_round(number, current, found, True)
+            number += 1
+            found = check(stem, current, f"{base}_{number}{suffix}")
     shutil.copyfile(current, out_def)
     shutil.copyfile(f"{base}_{number}{suffix}", report)
     print(f"eco_repair: {len(found)} violations left in {out_def} ({report})", flush=True)

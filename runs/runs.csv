@@ -59,3 +59,5 @@ top_repair_3,bearberry_fec,eco,,,,,317,,2026-12-21,f83ceb4+
 partition_signoff_7,fec_partition,signoff,-11.2,,3.2,,685,8388,2026-12-21,f83ceb4+
 top_final_4,bearberry_fec,final,192.7,0,-61.4,,317,,2026-12-21,f83ceb4+
 partition_signoff_8,fec_partition,signoff,-11.2,,3.2,,685,8388,2026-12-22,f83ceb4+
+top_signoff_6,bearberry_fec,signoff,15.6,,-12.3,,225,5182,2026-12-22,61fad1b+
+top_final_5,bearberry_fec,final,25.3,0,-0.1,,,,2026-12-22,61fad1b+

@@ -6,13 +6,13 @@ bearberry_fec,core_area_um2,100079
 bearberry_fec,die_area_um2,100200
 bearberry_fec,excepted_endpoints,0
 bearberry_fec,exceptions,1
-bearberry_fec,hold_slack_ns,-0.011337
+bearberry_fec,hold_slack_ns,-0.012305
 bearberry_fec,period_ns,1.176
-bearberry_fec,power_mw,154.012
-bearberry_fec,setup_slack_ns,0.01418
+bearberry_fec,power_mw,154.022
+bearberry_fec,setup_slack_ns,0.015564
 bearberry_fec,synth_cells,23876
 bearberry_fec,timed_endpoints,36146
-bearberry_fec,wire_length_um,650070
+bearberry_fec,wire_length_um,650059
 fec_partition,bench_circulant_rate,0.8169
 fec_partition,bench_layer_turnaround,13
 fec_partition,cell_area_um2,8387.71

@@ -36,6 +36,9 @@ top_eco_2       ECO             setup +11.7 ps, hold +6.0 ps; 21 router violatio
 top_signoff_4   sign-off        FAIL: routing 740, DRC 762, hold -5.2 ps
 top_repair_1    check rounds    checked violations 1,019 to 337 in 3 rounds
 top_signoff_5   sign-off        OPEN: 23 passed; routing 231, DRC 430, LVS 8 shorts
+top_repair_3    check rounds    1,019 to 309 in 3 rounds, 317 after the shorts round
+top_signoff_6   sign-off        OPEN: 23 passed; routing 225, DRC 309, LVS 2 (supply)
+top_final_5     final report    finish.tcl reading its SPEF: setup +25.3 ps, hold -0.1 ps
 ==============  ==============  =========================================================
 
 top_cts_2, top_repair_2 and top_groute_4 are the first chain (``make
@@ -375,8 +378,9 @@ makes new ones where its nets pass held wires. The shorts grew: the 8
 between signal nets are on M2, the router's own violations left at the
 end of its rounds, and the supply shorts (17 VSS, 6 VDD) are on M3 at the
 grid's via stacks. The top keeps the three rounds (``5_eco_repaired.def``,
-``TOP_ECO_REPAIR_ROUNDS``); the partition keeps none, since its rounds
-left 84 shorts between signal nets where LVS had passed.
+``TOP_ECO_REPAIR_ROUNDS``); the partition kept none at the time, since its
+rounds left 84 shorts between signal nets where LVS had passed (the rounds
+of section 11 and of ``runs/partition_backend.rst``, section 8, followed).
 
 The whole sign-off run on the result (top_signoff_5, ``signoff run
 signoff/bearberry_fec.toml -j 8 --record``, 39 minutes), after
@@ -404,7 +408,7 @@ the 15 nets of the 8 signal shorts of round 3's check, routed again alone
 with ``eco_route.py`` and no keep-out box on 8 threads (128 s, 1 router
 violation left, a VDD short), then checked: 345 violations, no short
 between signal nets, supply shorts 23 to 22. A last round of this kind in
-``eco_repair.py`` is the next change.
+``eco_repair.py`` followed (section 11).
 
 Power (154.0 mW), IR drop, macros, port skew, clocks, equivalence and the
 logic checks passed as before. ``make own-checks`` on the new final views
@@ -414,3 +418,81 @@ skew 118.9 ps (SS, fail) and 58.8 ps (FF), 14 of 15 insertion segments
 outside their windows, and the same utilization, hold-cell and SLVT
 shares as own_checks_2; ``make own-checks-fault`` and ``make
 scan-sim-fault`` failed on every bad input, as they must.
+
+11. Rounds with clock nets held
+===============================
+
+Round 3's nets included a clock net of the skid buffer's gated branch,
+``clknet_1_0__leaf_u_llr_memory.u_load_skid.alternate.skid_entry[1].entry_clock``,
+which rounds 1, 2 and 3 had all routed again; its registers hold the scan
+endpoint whose hold slack went from -5.2 ps (top_signoff_4) to -11.3 ps
+(top_signoff_5). ``eco_repair.py`` now holds a clock net with a keep-out
+box wherever its partner is a signal net, and ends with a round for the
+nets of each short between signal nets, without keep-out boxes. The rounds
+ran again from the ECO's DEF (top_repair_3, 7 threads, 37 minutes):
+
+=====  ==========================================  ======================
+Round  Routed                                      Checked after
+=====  ==========================================  ======================
+--     the ECO's DEF                               1,019
+1      621 nets (2 clock nets), 660 keep-out       471
+       boxes
+2      341 nets, 197 keep-out boxes                345
+3      223 nets, 169 keep-out boxes                309 (40 shorts, 6
+                                                   between signal nets)
+4      the 12 nets of the 6 signal shorts, no      317 (34 shorts, none
+       keep-out box                                between signal nets)
+=====  ==========================================  ======================
+
+``make`` then built ``5_eco.odb``, ``6_final.*`` and the GDS (top_final_4),
+after the partition's new views and GDS (``runs/partition_backend.rst``,
+section 9). The whole sign-off run (top_signoff_6, ``signoff run
+signoff/bearberry_fec.toml -j 10 --record``, 22 minutes), after
+partition_signoff_8, ended::
+
+    SIGNOFF OPEN bearberry_fec (not signed off): 23 passed; open: routing, drc, lvs, slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+===========  ==============================================================
+Check        Figure (top_signoff_5 before)
+===========  ==============================================================
+routing      225: 163 corner spacing, 34 shorts (VDD and VSS on M3, at the
+             grid's via stacks), 21 EOL keep-out, 3 EOL spacing, 4 metal
+             spacing (231, with 31 shorts)
+drc          309 markers in the same 207 of 1,035 windows: M3.S.6 212,
+             M2.S.6 95, M4.S.2 2 (430)
+lvs          2 shorts: VDD to ``_16689_``, ``_16907_`` and ``_17931_``;
+             VSS to ``_00650_``, ``_01996_`` and ``net15031`` (8, with 6
+             signal pairs)
+slack        setup +15.6 ps at SS; hold -12.3 ps at FF at the same scan
+             endpoint, ``vst_data[251]`` to ``load_entries[906]`` SI (-11.3)
+electrical   14 pins over slew at SS, worst 0.54 ns (14)
+levels       the partition's report says OPEN (OPEN)
+===========  ==============================================================
+
+Holding the clock nets did not bring the hold slack back: the clock net had
+already been routed again in the ECO's DEF, which the rounds start from.
+Power (154.0 mW), IR drop, macros, port skew, clocks, equivalence and the
+logic checks passed as before.
+
+The flow's final report (``reports/6_final_timing.txt``) had read hold
+-61.4 ps at FF at an LLR SRAM's write-data pin in every final run since
+top_final_1, a miss that sign-off did not report. ``finish.tcl`` extracted
+the parasitics and wrote the SPEF, but the timer reads extracted parasitics
+only through a SPEF, so that report timed every wire at zero
+(``clock_centre`` at 12.8 ps, 65.4 ps in sign-off's report): the SRAM's
+clock, behind eight delay buffers, then arrived after the skid register
+that launches its write data. ``finish.tcl`` now reads the SPEF back
+before its report. The stage run again with it on the same ``5_eco.odb``
+(top_final_5, in ``build/exp_final_rerun``, not kept) wrote the same DEF
+and netlist byte for byte and the same SPEF but for its date line, and its
+report reads setup +25.3 ps at SS and hold -0.1 ps at FF, at the scan
+endpoint that sign-off reads at -12.3 ps.
+
+``make own-checks`` on the new final views (own_checks_4) read flat func
+setup -6.9 ps (SS) and +271.6 ps (FF), hold -6.1 ps (SS) and -0.3 ps (FF),
+shift hold -16.6 ps (SS) and -0.3 ps (FF), skew 118.3 ps (SS, fail) and
+58.8 ps (FF), 14 of 15 insertion segments outside their windows,
+utilization 63.4% and 26.2%, hold cells 5.31% and 7.36%, SLVT 23.1% and
+5.8%; ``make scan-sim`` shifted every bit of the 4 partition and 8 top
+chains; ``make own-checks-fault`` and ``make scan-sim-fault`` failed on
+every bad input, as they must.

@@ -55,6 +55,11 @@ write_verilog -remove_cells $physical_only $out_dir/6_final.v
 # router's patches.
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $out_dir/6_final.spef
+# The timer reads extracted parasitics only through a SPEF. Without this
+# read the report timed every wire at zero: clock_centre at 12.8 ps where
+# sign-off reads 65.4 ps, and a hold miss of -61.4 ps at an LLR SRAM's
+# write data that neither sign-off nor the flat check reads (top_final_4).
+read_spef $out_dir/6_final.spef
 
 set ::clock_tree_built 1
 read_flow_constraints

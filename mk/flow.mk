@@ -131,8 +131,17 @@ $(PARTITION_BUILD)/eco2_repaired.def: $(ECO_REPAIR_SCRIPTS) $(PARTITION_BUILD)/e
 	    ECO_SETUP="set_routing_layers -signal M2-M6 -clock M4-M6" OPENROAD=$(OPENROAD) \
 	    $(PYTHON) flow/common/eco_repair.py $(PARTITION_BUILD)/eco2_placed $(PARTITION_BUILD)/eco2.def $@ $(ECO_REPAIR_ROUNDS),eco2_repair)
 
-$(PARTITION_BUILD)/eco2.odb: $(call stamp,flow/common/eco_load.tcl) $(PARTITION_BUILD)/eco2_repaired.def
-	$(call run_stage,ECO_STEM=$(PARTITION_BUILD)/eco2_placed ECO_DEF=$(PARTITION_BUILD)/eco2_repaired.def ECO_ODB=$@ \
+# One more round for the shorts between signal nets that the last round's
+# router left (partition_signoff_8: 2 signal pairs), on the repaired DEF
+$(PARTITION_BUILD)/eco2_shorts.def: $(ECO_REPAIR_SCRIPTS) $(PARTITION_BUILD)/eco2_repaired.def
+	$(call run_stage,ECO_CHECK_REPORT=$(PARTITION_BUILD)/reports/eco2_shorts_check.rpt FLOW_THREADS=$(ECO_REPAIR_THREADS) ECO_SHORT_ROUND=1 \
+	    ECO_REPAIR_NETS="$$(ls $(PARTITION_BUILD)/eco_placed*_nets.txt $(PARTITION_BUILD)/eco2_placed*_nets.txt | grep -v _fix)" \
+	    ECO_REPAIR_GUIDES=$(PARTITION_BUILD)/eco_placed.guide \
+	    ECO_SETUP="set_routing_layers -signal M2-M6 -clock M4-M6" OPENROAD=$(OPENROAD) \
+	    $(PYTHON) flow/common/eco_repair.py $(PARTITION_BUILD)/eco2_placed $(PARTITION_BUILD)/eco2_repaired.def $@ 0,eco2_shorts)
+
+$(PARTITION_BUILD)/eco2.odb: $(call stamp,flow/common/eco_load.tcl) $(PARTITION_BUILD)/eco2_shorts.def
+	$(call run_stage,ECO_STEM=$(PARTITION_BUILD)/eco2_placed ECO_DEF=$(PARTITION_BUILD)/eco2_shorts.def ECO_ODB=$@ \
 	    $(OPENROAD) -no_init -exit flow/common/eco_load.tcl,eco2_load)
 
 $(PARTITION_BUILD)/final.odb $(PARTITION_BUILD)/final.def $(PARTITION_BUILD)/final.v $(PARTITION_BUILD)/final.spef &: $(call stamp,flow/partition/finish.tcl) $(PARTITION_BACK) $(PARTITION_SDC) $(PARTITION_BUILD)/eco2.odb

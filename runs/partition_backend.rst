@@ -455,13 +455,19 @@ Round  Routed                                            Checked after
 3      the 26 nets of the 16 shorts, no keep-out box     1,049 (3 shorts, 2
                                                          between signal
                                                          nets)
+4      the 4 nets of the 2 signal shorts, no keep-out    1,045 (1 short, to
+       box (``eco2_shorts.def``, partition_repair_4,     VDD)
+       9.5 minutes)
 =====  ================================================  ==================
 
 The guides took the shorts after round 2 from 86 to 17 (the corner
 spacings from 536 to 540 and the end-of-line keep-outs from 278 to 354 are
 about as before), and the last round left 2 shorts between signal nets.
-The partition keeps the three rounds (``ECO_REPAIR_ROUNDS`` 2 and the last
-round); its sign-off runs on the result are partition_signoff_7 and 8 (section 9).
+A further round for those (``eco2_shorts.def``, a stage of its own after
+sign-off had read them) left none. The partition keeps the four rounds
+(``ECO_REPAIR_ROUNDS`` 2, the last round, and ``eco2_shorts.def``); its
+sign-off runs are partition_signoff_7 and 8 after round 3 and
+partition_signoff_9 after round 4 (section 9).
 
 The router's own incremental mode was tried as well, before these rounds:
 the second pass's database read with every wire, its 208 unrouted nets
@@ -502,7 +508,15 @@ clocks       one clock pin at 68.8 ps of slew at TT (68.7)
 ===========  ==============================================================
 
 Power (27.8 mW), IR drop, equivalence, the bench and the other checks
-passed as before; ``runs/signoff.csv`` holds partition_signoff_8's figures.
+passed as before.
+
+After round 4 the whole run again (partition_signoff_9, 8 minutes) read
+SIGNOFF OPEN with 22 passed, as partition_signoff_8, and these changes:
+routing 681 (545 corner spacing, 102 end-of-line keep-out, 23 end-of-line
+spacing, 10 metal spacing, 1 short), DRC 136 markers (M3.S.6 92, M2.S.6
+32, M4.S.2 12), LVS 1 short (VDD to ``_07249_``); setup, hold, clocks and
+power as before. ``runs/signoff.csv`` holds partition_signoff_9's
+figures.
 
 10. Open
 ========
@@ -512,8 +526,7 @@ passed as before; ``runs/signoff.csv`` holds partition_signoff_8's figures.
   new ones where its nets pass held wires, so the rounds level off near
   1,000 checked violations; a detailed route of the whole repaired database
   (2 h 59 min before the ECO on 11 threads) would avoid the held wires
-  altogether. The last round left 2 shorts between signal nets and one
-  to VDD.
+  altogether. One short to VDD is left (``_07249_``).
 * Lane 0's output-state select drives the 64 result_data muxes through one
   BUFx10; a copy of the register or a buffer tree would take the last
   11.2 ps.

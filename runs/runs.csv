@@ -60,4 +60,7 @@ partition_signoff_7,fec_partition,signoff,-11.2,,3.2,,685,8388,2026-12-21,f83ceb
 top_final_4,bearberry_fec,final,192.7,0,-61.4,,317,,2026-12-21,f83ceb4+
 partition_signoff_8,fec_partition,signoff,-11.2,,3.2,,685,8388,2026-12-22,f83ceb4+
 top_signoff_6,bearberry_fec,signoff,15.6,,-12.3,,225,5182,2026-12-22,61fad1b+
-top_final_5,bearberry_fec,final,25.3,0,-0.1,,,,2026-12-22,61fad1b+
+top_final_5,bearberry_fec,final,25.3,0,-0.1,,,,2026-12-22,ba789a9+
+partition_repair_4,fec_partition,eco,,,,,1045,,2026-12-22,ba789a9+
+partition_signoff_9,fec_partition,signoff,-11.2,,3.2,,681,8388,2026-12-22,ba789a9+
+top_signoff_7,bearberry_fec,signoff,15.6,,-12.3,,225,5182,2026-12-22,ba789a9+

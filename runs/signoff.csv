@@ -26,4 +26,4 @@ fec_partition,power_mw,27.8024
 fec_partition,setup_slack_ns,-0.011169
 fec_partition,synth_cells,45275
 fec_partition,timed_endpoints,42067
-fec_partition,wire_length_um,356489
+fec_partition,wire_length_um,356485

@@ -38,7 +38,8 @@ top_repair_1    check rounds    checked violations 1,019 to 337 in 3 rounds
 top_signoff_5   sign-off        OPEN: 23 passed; routing 231, DRC 430, LVS 8 shorts
 top_repair_3    check rounds    1,019 to 309 in 3 rounds, 317 after the shorts round
 top_signoff_6   sign-off        OPEN: 23 passed; routing 225, DRC 309, LVS 2 (supply)
-top_final_5     final report    finish.tcl reading its SPEF: setup +25.3 ps, hold -0.1 ps
+top_final_5     final           finish.tcl reading its SPEF: setup +25.3 ps, hold -0.1 ps
+top_signoff_7   sign-off        as top_signoff_6, on the partition's last layout
 ==============  ==============  =========================================================
 
 top_cts_2, top_repair_2 and top_groute_4 are the first chain (``make
@@ -483,10 +484,14 @@ only through a SPEF, so that report timed every wire at zero
 clock, behind eight delay buffers, then arrived after the skid register
 that launches its write data. ``finish.tcl`` now reads the SPEF back
 before its report. The stage run again with it on the same ``5_eco.odb``
-(top_final_5, in ``build/exp_final_rerun``, not kept) wrote the same DEF
-and netlist byte for byte and the same SPEF but for its date line, and its
-report reads setup +25.3 ps at SS and hold -0.1 ps at FF, at the scan
-endpoint that sign-off reads at -12.3 ps.
+(top_final_5, by ``make``) wrote the same DEF and netlist byte for byte
+and the same SPEF but for its date line, and its report reads setup +25.3
+ps at SS and hold -0.1 ps at FF, at the scan endpoint that sign-off reads
+at -12.3 ps. The GDS was then streamed again with the partition's layout
+after its fourth round (``runs/partition_backend.rst``, section 8), and the
+whole sign-off run again (top_signoff_7, 19 minutes, after
+partition_signoff_9) read the same verdict and figures as top_signoff_6;
+``runs/signoff.csv`` holds them.
 
 ``make own-checks`` on the new final views (own_checks_4) read flat func
 setup -6.9 ps (SS) and +271.6 ps (FF), hold -6.1 ps (SS) and -0.3 ps (FF),
@@ -495,4 +500,6 @@ shift hold -16.6 ps (SS) and -0.3 ps (FF), skew 118.3 ps (SS, fail) and
 utilization 63.4% and 26.2%, hold cells 5.31% and 7.36%, SLVT 23.1% and
 5.8%; ``make scan-sim`` shifted every bit of the 4 partition and 8 top
 chains; ``make own-checks-fault`` and ``make scan-sim-fault`` failed on
-every bad input, as they must.
+every bad input, as they must. After the partition's fourth round and the
+top's final stage again, ``make own-checks scan-sim`` (own_checks_5) read
+the same figures but shift hold at SS, -16.8 ps; every chain shifted.

@@ -11,13 +11,13 @@ SRAMs each) and four LLR SRAMs at the top.
 ![fec_partition routed](runs/images/partition_routed.png)
 
 *`fec_partition` after its detailed route, ECO and check rounds and fill
-(run partition_signoff_8): the two message SRAMs in the north corners, the
+(run partition_signoff_9): the two message SRAMs in the north corners, the
 16 lane slices between them, pins on the south edge.*
 
 ![bearberry_fec routed](runs/images/top_routed.png)
 
 *`bearberry_fec` after its ECO, three rounds of rule check and route and a
-last round for shorts (run top_final_4, signed off as top_signoff_6): four
+last round for shorts (run top_final_5, signed off as top_signoff_7): four
 partitions, the LLR SRAM band between P1 and P2, every port on the west
 edge.*
 
@@ -40,17 +40,17 @@ them and the routed nets (traced in `runs/partition_backend.rst`, section
 the named nets again (`flow/common/eco_repair.py`), holding clock nets,
 giving the nets the guides of both ECO passes and ending with a round for
 the nets of signal shorts, took the partition's routing check from 1,163
-to 685 violations and its DRC from 250 to 137 markers, and the top's from
-740 to 225 and from 762 to 309; LVS reads 3 shorts at the partition (it
-had passed) and 2 at the top (the supply nets at the grid's via stacks).
-The last sign-off runs read SIGNOFF OPEN at the partition
-(partition_signoff_8: 22 passed, every miss a pending row) and SIGNOFF
-OPEN at the top (top_signoff_6: 23 passed; its levels check reads the
+to 681 violations and its DRC from 250 to 136 markers, and the top's from
+740 to 225 and from 762 to 309; LVS reads 1 short at the partition (to
+VDD; it had passed) and 2 at the top (the supply nets at the grid's via
+stacks). The last sign-off runs read SIGNOFF OPEN at the partition
+(partition_signoff_9: 22 passed, every miss a pending row) and SIGNOFF
+OPEN at the top (top_signoff_7: 23 passed; its levels check reads the
 partition's OPEN). The RTL and bench figures come from commit `0359e88`,
 whose RTL is that of `f1ad41e`; the flow figures come from the runs named
 in the table, whose commits `runs/runs.csv` lists (this session's runs:
-the scripts of `61fad1b`; `flow/top/finish.tcl` changed after them, in its
-report alone, top_final_5). Every figure that rests on the typical-only SRAM model or
+the scripts of `61fad1b` and, for the partition's last round of shorts and
+the top's final stage, of the commit that records them). Every figure that rests on the typical-only SRAM model or
 on a partition abstract is an estimate.
 
 | Target | Limit | Measured | Run |
@@ -64,30 +64,30 @@ on a partition abstract is an estimate.
 | Partition cells at first synthesis | estimate 20,000 | 45,277 | partition_trial_4 |
 | Top cells at first synthesis | estimate 17,000 | 23,884 | top_synthesis_1 |
 | Partition utilization after global placement | 52% | 52.5% | partition_trial_4 |
-| Partition routing | no violation | 0 router violations after 8 passes (2 h 59 min), 357,008 um; after the ECO (2 passes, scratch routes to 0 router violations) sign-off's routing check read 1,163, each on an ECO-routed net; after two check rounds and a shorts round 685 (547 corner spacing, 102 EOL keep-out, 23 EOL spacing, 3 metal spacing) | partition_droute_2, partition_signoff_8 |
-| Partition DRC and LVS | no violation | DRC 137 markers in the 40 of 198 windows that the deck ran on (M3.S.6 92, M2.S.6 33, M4.S.2 12), 250 before the rounds; LVS 3 shorts left by the last round (VDD to one net, two signal pairs), passed before the rounds; both passed before the ECO (partition_signoff_3) | partition_signoff_8 |
-| Partition setup and hold, extracted (SS, FF) | no violation | setup -11.2 ps (18 endpoints, lane 0 output-state select through one BUFx10 with 61 loads), hold +3.2 ps; before the ECO -236 ps and -5.7 ps | partition_signoff_8 |
-| Partition slew and capacitance | Liberty limits | passed (2 pins over by 0.5 ps before the rounds, 178 before the ECO) | partition_signoff_8 |
-| Partition clock slew at TT | at most 60 ps | 68.8 ps at one pin, 38 um from its leaf buffer | partition_signoff_8 |
-| Partition sign-off checks | all pass | SIGNOFF OPEN (22 passed; open: routing, drc, lvs, slack, clocks, each a pending row); partition_signoff_7 on the same database read FAIL until the electrical row was removed and the shorts had a row | partition_signoff_8 |
-| Partition power and static IR drop | IR at most 1% | 27.8 mW, IR passed | partition_signoff_8 |
+| Partition routing | no violation | 0 router violations after 8 passes (2 h 59 min), 357,008 um; after the ECO (2 passes, scratch routes to 0 router violations) sign-off's routing check read 1,163, each on an ECO-routed net; after two check rounds and two shorts rounds 681 (545 corner spacing, 102 EOL keep-out, 23 EOL spacing, 10 metal spacing, 1 short) | partition_droute_2, partition_signoff_9 |
+| Partition DRC and LVS | no violation | DRC 136 markers in the 40 of 198 windows that the deck ran on (M3.S.6 92, M2.S.6 32, M4.S.2 12), 250 before the rounds; LVS 1 short (VDD to one net) left by the rounds' router, passed before the rounds; both passed before the ECO (partition_signoff_3) | partition_signoff_9 |
+| Partition setup and hold, extracted (SS, FF) | no violation | setup -11.2 ps (18 endpoints, lane 0 output-state select through one BUFx10 with 61 loads), hold +3.2 ps; before the ECO -236 ps and -5.7 ps | partition_signoff_9 |
+| Partition slew and capacitance | Liberty limits | passed (2 pins over by 0.5 ps before the rounds, 178 before the ECO) | partition_signoff_9 |
+| Partition clock slew at TT | at most 60 ps | 68.8 ps at one pin, 38 um from its leaf buffer | partition_signoff_9 |
+| Partition sign-off checks | all pass | SIGNOFF OPEN (22 passed; open: routing, drc, lvs, slack, clocks, each a pending row); partition_signoff_7 read FAIL until the electrical row was removed and the shorts had a row | partition_signoff_9 |
+| Partition power and static IR drop | IR at most 1% | 27.8 mW, IR passed | partition_signoff_9 |
 | Partition insertion, clock pin to registers | 210 to 250 ps | 231 to 259 ps (estimate, placement parasitics) | partition_cts_2 |
 | Partition SRAM clock pins | 30 to 40 ps before the register mean | 31.2 and 34.3 ps | partition_cts_2 |
 | Scan shift, final netlists | every chain shifts | partition 4 chains (7,781 flops), top 8 chains (37,412 flops), every bit arrived | `make scan-sim` on the final netlists |
 | Top clock tree, partition clock pins | balanced | 218.8 to 222.6 ps; registers 458 to 493 ps (slow, placement parasitics) | top_cts_2 |
 | Top SRAM clock pins | 30 to 40 ps before the register mean | 29.6, 41.4, 42.3 and 46.1 ps (three outside) | top_cts_2 |
 | Top global-route overflow (DR-8) | 0 | 45 gcells (M6 23, M4 22) | top_groute_5 |
-| Top routing | no violation | 41 router violations after 9 passes (bound), 676,266 um; the ECO's scratch route left 21 (M3, at the grid's via stacks) and sign-off's routing check read 740 violations, all but 3 on an ECO-routed net; after three check rounds and a shorts round 225 (163 corner spacing, 34 supply shorts on M3, 21 EOL keep-out, 7 other) | top_droute_2, top_signoff_4, top_signoff_6 |
-| Top setup and hold, extracted (sign-off) | no violation | setup +15.6 ps; hold -12.3 ps at FF on one scan endpoint (-5.2 ps before the check rounds); before the ECO setup -104 ps, hold -67.8 ps | top_signoff_6 |
-| Top sign-off checks | all pass | SIGNOFF OPEN (23 passed; open: routing, drc, lvs, slack, electrical, each a pending row, and levels, which reads the partition's OPEN); top_signoff_4 had read FAIL | top_signoff_6 |
-| Top DRC, power and IR drop | DRC clean, IR at most 1% | DRC 309 markers in the 207 of 1,035 windows that the deck ran on (M3.S.6 212, M2.S.6 95, M4.S.2 2), 762 before the check rounds (passed before the ECO, top_signoff_1); 154.0 mW; IR passed | top_signoff_6 |
-| Top LVS | no short | 2 shorts: VDD and VSS each to three signal nets on M3 at the grid's via stacks (8 in top_signoff_5, with 6 signal pairs) | top_signoff_6 |
-| Flat setup and hold, both levels (`make own-checks`) | no violation | func: setup -6.9 ps (SS), +271.6 ps (FF); hold -6.1 ps (SS), -0.3 ps (FF); shift: hold -16.6 ps (SS), -0.3 ps (FF) | own_checks_4 |
-| Clock insertion against the plan's budgets | every segment | 14 of 15 segments miss their windows (table in `runs/top_backend.rst`, own_checks_2) | own_checks_4 |
-| Skew over all registers of both levels | at most 100 ps | 118.3 ps (SS), 58.8 ps (FF) | own_checks_4 |
-| Utilization, final (plan's definition) | reported | partition 63.4%, top 26.2% | own_checks_4 |
-| Hold cells, final | under 10% of cell area | partition 5.31%, top 7.36% | own_checks_4 |
-| SLVT share, final | at most 32% | partition 23.1%, top 5.8% | own_checks_4 |
+| Top routing | no violation | 41 router violations after 9 passes (bound), 676,266 um; the ECO's scratch route left 21 (M3, at the grid's via stacks) and sign-off's routing check read 740 violations, all but 3 on an ECO-routed net; after three check rounds and a shorts round 225 (163 corner spacing, 34 supply shorts on M3, 21 EOL keep-out, 7 other) | top_droute_2, top_signoff_4, top_signoff_7 |
+| Top setup and hold, extracted (sign-off) | no violation | setup +15.6 ps; hold -12.3 ps at FF on one scan endpoint (-5.2 ps before the check rounds); before the ECO setup -104 ps, hold -67.8 ps | top_signoff_7 |
+| Top sign-off checks | all pass | SIGNOFF OPEN (23 passed; open: routing, drc, lvs, slack, electrical, each a pending row, and levels, which reads the partition's OPEN); top_signoff_4 had read FAIL | top_signoff_7 |
+| Top DRC, power and IR drop | DRC clean, IR at most 1% | DRC 309 markers in the 207 of 1,035 windows that the deck ran on (M3.S.6 212, M2.S.6 95, M4.S.2 2), 762 before the check rounds (passed before the ECO, top_signoff_1); 154.0 mW; IR passed | top_signoff_7 |
+| Top LVS | no short | 2 shorts: VDD and VSS each to three signal nets on M3 at the grid's via stacks (8 in top_signoff_5, with 6 signal pairs) | top_signoff_7 |
+| Flat setup and hold, both levels (`make own-checks`) | no violation | func: setup -6.9 ps (SS), +271.6 ps (FF); hold -6.1 ps (SS), -0.3 ps (FF); shift: hold -16.8 ps (SS), -0.3 ps (FF) | own_checks_5 |
+| Clock insertion against the plan's budgets | every segment | 14 of 15 segments miss their windows (table in `runs/top_backend.rst`, own_checks_2) | own_checks_5 |
+| Skew over all registers of both levels | at most 100 ps | 118.3 ps (SS), 58.8 ps (FF) | own_checks_5 |
+| Utilization, final (plan's definition) | reported | partition 63.4%, top 26.2% | own_checks_5 |
+| Hold cells, final | under 10% of cell area | partition 5.31%, top 7.36% | own_checks_5 |
+| SLVT share, final | at most 32% | partition 23.1%, top 5.8% | own_checks_5 |
 
 The cell counts are 2.3 and 1.4 times the specification's estimates. The
 planned sizes were corrected to the measured counts, and the partition
@@ -119,9 +119,10 @@ them between signal nets, since 872 of the 949 nets that they routed again
 had only their pins' box as a guide. With the guides of both ECO passes, the
 clock nets held and a last round for the nets of signal shorts
 (partition_repair_3, 54 minutes) the checked count went from 1,884 to 1,049
-with 3 shorts; sign-off on the result (partition_signoff_8) read SIGNOFF
-OPEN: routing 685, DRC 137 markers, LVS 3 shorts, setup -11.2 ps, one clock
-pin at 68.8 ps, slew passed.
+with 3 shorts, and one more round for the 2 signal shorts
+(partition_repair_4) to 1,045 with 1; sign-off on the result
+(partition_signoff_9) read SIGNOFF OPEN: routing 681, DRC 136 markers, LVS
+1 short, setup -11.2 ps, one clock pin at 68.8 ps, slew passed.
 
 A first pair of ECO passes (partition_eco_5 and 6) had extracted in the
 repair session before writing the DEF; extraction orders the wires in
@@ -158,7 +159,8 @@ on the result (top_signoff_5) read 231 routing violations, DRC 430
 markers, 8 LVS shorts and hold -11.3 ps at the same scan endpoint
 (`runs/top_backend.rst`, section 10). The rounds again with clock nets held
 and a last round for signal shorts (top_repair_3, 37 minutes) ended at 317
-checked violations and no signal short; sign-off (top_signoff_6) read 225
+checked violations and no signal short; sign-off (top_signoff_6, and
+top_signoff_7 with the partition's last layout) read 225
 routing violations, DRC 309 markers, LVS 2 shorts (the supply nets at the
 grid's via stacks) and hold -12.3 ps (section 11).
 
@@ -167,13 +169,12 @@ grid's via stacks) and hold -12.3 ps (section 11).
 * The ECO's scratch route does not see corner-spacing and end-of-line
   rules against the held wires, and the check rounds that follow it level
   off (each round's nets make new violations against held wires): routing
-  685 and 225, DRC 137 and 309 markers. The router's own incremental mode
+  681 and 225, DRC 136 and 309 markers. The router's own incremental mode
   was tried on both levels and stopped (`flow/common/README.rst`, section
   3). A whole detailed route of the repaired database (3 hours at the
   partition) is what is left to try.
-* LVS shorts: 3 at the partition (two signal pairs and one to VDD, left by
-  the last round's router) and the top's supply shorts on M3 at the grid's
-  M2 to M7 via stacks.
+* LVS shorts: 1 at the partition (to VDD, left by the rounds' router) and
+  the top's supply shorts on M3 at the grid's M2 to M7 via stacks.
 * Partition setup on lane 0's output-state select, which drives the 64
   result_data muxes through one BUFx10 (61 loads): a register copy or a
   buffer tree for it; one clock pin 38 um from its leaf buffer.
@@ -185,12 +186,7 @@ grid's via stacks) and hold -12.3 ps (section 11).
   ps of skew at SS.
 * `make signoff` from a clean checkout has not been run: the partition
   route alone takes 3 hours; `runs/signoff.csv` comes from
-  partition_signoff_8 and top_signoff_6 on built databases.
-* `flow/top/finish.tcl` now reads its SPEF back before its timing report.
-  The signed-off database was built before that change; the stage run again
-  with it on the same input (top_final_5, in a scratch folder) wrote the
-  same DEF and netlist byte for byte and the same SPEF but for its date
-  line, and its report reads setup +25.3 ps and hold -0.1 ps.
+  partition_signoff_9 and top_signoff_7 on built databases.
 
 Known weaknesses: two control mutants survive (a clock-gate reset term of
 one Q buffer entry and a lane enable of a finished-state gate), which no

@@ -472,6 +472,12 @@ levels       the partition's report says OPEN (OPEN)
 
 Holding the clock nets did not bring the hold slack back: the clock net had
 already been routed again in the ECO's DEF, which the rounds start from.
+The 14 slew pins are on nets that ``repair_design`` leaves on extracted
+parasitics: ``boundary[3].operand[46]`` is fed by ``place5639`` (BUFx3) at
+y = 176 um over 92 um with 45.4 fF of wire, ``_36992_/A`` by ``wire10310``
+(BUFx12f) over 79 um with 49.7 fF (read on the final database with its
+SPEF). The partition's second ECO pass puts a buffer beside the driver of
+each such net (``eco_buffer_slew``); the top's single pass does not yet.
 Power (154.0 mW), IR drop, macros, port skew, clocks, equivalence and the
 logic checks passed as before.
 

@@ -178,8 +178,11 @@ grid's via stacks) and hold -12.3 ps (section 11).
 * Partition setup on lane 0's output-state select, which drives the 64
   result_data muxes through one BUFx10 (61 loads): a register copy or a
   buffer tree for it; one clock pin 38 um from its leaf buffer.
-* The top: hold -12.3 ps on one scan endpoint, 14 slew pins, the LLR SRAM
-  clock leads, the band's west-end congestion in front of the even-bank
+* The top: hold -12.3 ps on one scan endpoint; 14 slew pins, on nets that
+  `repair_design` leaves on extracted parasitics (`boundary[3].operand[46]`
+  is fed by a BUFx3 over 92 um with 45.4 fF of wire), for which the
+  partition's second ECO pass has `eco_buffer_slew` and the top's ECO has
+  not; the LLR SRAM clock leads, the band's west-end congestion in front of the even-bank
   SRAMs (45 gcells at global route), which also detours the port wires.
 * Flat timing, the insertion table and the skew across both levels miss
   (table above): 14 of 15 insertion segments outside their windows, 118.3
@@ -231,8 +234,8 @@ The test command, which CI runs, is:
 
     make ci
 
-On this machine it passed from a clean checkout of commit `61fad1b` in 11
-minutes (664 s), beside a sign-off run.
+On this machine it passed from a clean checkout of commit `0010efe` in 10
+minutes (611 s).
 
 It runs `signoff` on lock, design, bench, coverage and mutants at the top and
 on lock, design and bench for the partition, the partition flow through

@@ -28,7 +28,7 @@ partition-place:     $(PARTITION_BUILD)/placed.odb
 partition-cts:       $(PARTITION_BUILD)/cts.odb
 partition-groute:    $(PARTITION_BUILD)/groute.odb
 partition-droute:    $(PARTITION_BUILD)/droute.odb
-partition-eco:       $(PARTITION_BUILD)/eco2.odb
+partition-eco:       $(PARTITION_BUILD)/eco3.odb
 partition-final:     $(PARTITION_BUILD)/final.odb
 partition-gds:       $(PARTITION_BUILD)/final.gds
 
@@ -80,9 +80,10 @@ $(PARTITION_BUILD)/droute.odb: $(call stamp,flow/partition/droute.tcl) $(PARTITI
 	$(call run_stage,$(OPENROAD) -no_init -exit flow/partition/droute.tcl,droute)
 
 # ECO: a first repair on the routed database, the whole design routed
-# again, a second repair on that route, then a scratch route of the second
-# pass's unrouted nets alone with every other wire held, in rounds, spliced
-# into the repaired DEF (flow/common/README.rst, section 3)
+# again, a second repair on that route, the whole design routed again, and
+# a third pass of flavour swaps alone (flow/common/README.rst, section 3).
+# The scratch route of a pass's unrouted nets with every other wire held
+# (eco_rounds.py, eco_repair.py) serves the top.
 ECO_ROUTE_SCRIPTS := $(call stamp,flow/common/eco_rounds.py flow/common/eco_route.py flow/common/def_splice.py)
 ECO_ROUNDS        := 3
 
@@ -109,42 +110,28 @@ $(PARTITION_BUILD)/eco2_placed_input.spef: $(call stamp,flow/common/eco_extract.
 $(PARTITION_BUILD)/eco2_placed.odb $(PARTITION_BUILD)/eco2_placed.def &: $(call stamp,flow/partition/eco.tcl flow/common/eco.tcl) $(PARTITION_BACK) $(PARTITION_SDC) $(PARTITION_BUILD)/eco2_placed_input.spef
 	$(call run_stage,ECO_PASS=2 $(OPENROAD) -no_init -exit flow/partition/eco.tcl,eco2)
 
-$(PARTITION_BUILD)/eco2.def: $(ECO_ROUTE_SCRIPTS) $(PARTITION_BUILD)/eco2_placed.def
-	$(call run_stage,ECO_DRC=$(PARTITION_BUILD)/reports/eco2_drc.rpt \
-	    ECO_SETUP="set_routing_layers -signal M2-M6 -clock M4-M6" OPENROAD=$(OPENROAD) \
-	    $(PYTHON) flow/common/eco_rounds.py $(PARTITION_BUILD)/eco2_placed $@ $(ECO_ROUNDS),eco2_route)
-
-# Rounds of rule check and route: the scratch route misses corner-spacing
-# and end-of-line rules against the held wires (flow/common/eco_repair.py)
+# Rounds of rule check and route after a scratch route (the top's): the
+# scratch route misses corner-spacing and end-of-line rules against the
+# held wires (flow/common/eco_repair.py)
 ECO_REPAIR_SCRIPTS := $(call stamp,flow/common/eco_repair.py flow/common/eco_check.py flow/common/eco_rounds.py flow/common/eco_route.py flow/common/def_splice.py)
-# Two rounds took the partition's checked violations from 1,884 to 1,122
-# and 1,019 but left 86 shorts where there had been none
-# (runs/partition_backend.rst, section 8); a last round routes the nets of
-# the shorts between signal nets again without keep-out boxes
-ECO_REPAIR_ROUNDS  := 2
 ECO_REPAIR_THREADS := 7
 
-$(PARTITION_BUILD)/eco2_repaired.def: $(ECO_REPAIR_SCRIPTS) $(PARTITION_BUILD)/eco2.def
-	$(call run_stage,ECO_CHECK_REPORT=$(PARTITION_BUILD)/reports/eco2_check.rpt FLOW_THREADS=$(ECO_REPAIR_THREADS) ECO_SHORT_ROUND=1 \
-	    ECO_REPAIR_NETS="$$(ls $(PARTITION_BUILD)/eco2_placed*_nets.txt | grep -v _fix)" \
-	    ECO_REPAIR_GUIDES=$(PARTITION_BUILD)/eco_routed.guide \
-	    ECO_SETUP="set_routing_layers -signal M2-M6 -clock M4-M6" OPENROAD=$(OPENROAD) \
-	    $(PYTHON) flow/common/eco_repair.py $(PARTITION_BUILD)/eco2_placed $(PARTITION_BUILD)/eco2.def $@ $(ECO_REPAIR_ROUNDS),eco2_repair)
+# The second pass's design routed again whole with the second pass's guides
+# (reroute.tcl, REROUTE_PASS 2): its scratch route and check rounds had left
+# 400 violations in sign-off's routing check (partition_signoff_11)
+$(PARTITION_BUILD)/eco2_routed.odb: $(call stamp,flow/partition/reroute.tcl flow/common/eco.tcl) $(PARTITION_BACK) $(PARTITION_BUILD)/eco2_placed.odb
+	$(call run_stage,REROUTE_PASS=2 FLOW_THREADS=$(REROUTE_THREADS) $(OPENROAD) -no_init -exit flow/partition/reroute.tcl,reroute2)
 
-# One more round for the shorts between signal nets that the last round's
-# router left (partition_signoff_8: 2 signal pairs), on the repaired DEF
-$(PARTITION_BUILD)/eco2_shorts.def: $(ECO_REPAIR_SCRIPTS) $(PARTITION_BUILD)/eco2_repaired.def
-	$(call run_stage,ECO_CHECK_REPORT=$(PARTITION_BUILD)/reports/eco2_shorts_check.rpt FLOW_THREADS=$(ECO_REPAIR_THREADS) ECO_SHORT_ROUND=1 \
-	    ECO_REPAIR_NETS="$$(ls $(PARTITION_BUILD)/eco2_placed*_nets.txt | grep -v _fix)" \
-	    ECO_REPAIR_GUIDES=$(PARTITION_BUILD)/eco_routed.guide \
-	    ECO_SETUP="set_routing_layers -signal M2-M6 -clock M4-M6" OPENROAD=$(OPENROAD) \
-	    $(PYTHON) flow/common/eco_repair.py $(PARTITION_BUILD)/eco2_placed $(PARTITION_BUILD)/eco2_repaired.def $@ 0,eco2_shorts)
+# Third pass: threshold-voltage flavour swaps alone on that route's
+# extracted parasitics, so that no wire changes
+$(PARTITION_BUILD)/eco3_input.spef: $(call stamp,flow/common/eco_extract.tcl) $(PARTITION_BUILD)/eco2_routed.odb
+	$(call run_stage,ECO_EXTRACT_DB=$(PARTITION_BUILD)/eco2_routed.odb ECO_EXTRACT_SPEF=$@ \
+	    $(OPENROAD) -no_init -exit flow/common/eco_extract.tcl,eco3_extract)
 
-$(PARTITION_BUILD)/eco2.odb: $(call stamp,flow/common/eco_load.tcl) $(PARTITION_BUILD)/eco2_shorts.def
-	$(call run_stage,ECO_STEM=$(PARTITION_BUILD)/eco2_placed ECO_DEF=$(PARTITION_BUILD)/eco2_shorts.def ECO_ODB=$@ \
-	    $(OPENROAD) -no_init -exit flow/common/eco_load.tcl,eco2_load)
+$(PARTITION_BUILD)/eco3.odb: $(call stamp,flow/partition/eco.tcl flow/common/eco.tcl) $(PARTITION_BACK) $(PARTITION_SDC) $(PARTITION_BUILD)/eco3_input.spef
+	$(call run_stage,ECO_PASS=3 $(OPENROAD) -no_init -exit flow/partition/eco.tcl,eco3)
 
-$(PARTITION_BUILD)/final.odb $(PARTITION_BUILD)/final.def $(PARTITION_BUILD)/final.v $(PARTITION_BUILD)/final.spef &: $(call stamp,flow/partition/finish.tcl) $(PARTITION_BACK) $(PARTITION_SDC) $(PARTITION_BUILD)/eco2.odb
+$(PARTITION_BUILD)/final.odb $(PARTITION_BUILD)/final.def $(PARTITION_BUILD)/final.v $(PARTITION_BUILD)/final.spef &: $(call stamp,flow/partition/finish.tcl) $(PARTITION_BACK) $(PARTITION_SDC) $(PARTITION_BUILD)/eco3.odb
 	$(call run_stage,$(OPENROAD) -no_init -exit flow/partition/finish.tcl,finish)
 
 $(PARTITION_BUILD)/final.gds: $(call stamp,mk/gds.mk) $(PARTITION_BUILD)/final.def

@@ -33,7 +33,7 @@ top-cts:       $(TOP_BUILD)/4_2_cts.odb
 top-repair:    $(TOP_BUILD)/4_3_repair.odb
 top-groute:    $(TOP_BUILD)/5_groute.odb
 top-droute:    $(TOP_BUILD)/5_route.odb
-top-eco:       $(TOP_BUILD)/5_eco.odb
+top-eco:       $(TOP_BUILD)/5_eco3.odb
 top-final:     $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/reports/near_partition_wires.txt \
                $(TOP_BUILD)/images/top_routed.png
 
@@ -52,7 +52,7 @@ $(TOP_BUILD)/1_synth.v: $(call stamp,flow/top/synth.tcl flow/common/kit.tcl $(TO
 $(TOP_BUILD)/2_floorplan.odb: $(call stamp,flow/top/floorplan.tcl) $(TOP_COMMON) $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB_SLOW) $(TOP_PARTITION_LIB_FAST) $(TOP_BUILD)/1_synth.v
 	$(call top_stage,$(OPENROAD) -no_init -exit flow/top/floorplan.tcl,2_floorplan)
 
-$(TOP_BUILD)/3_pdn.odb: $(call stamp,flow/top/pdn.tcl) $(TOP_COMMON) $(TOP_BUILD)/2_floorplan.odb
+$(TOP_BUILD)/3_pdn.odb: $(call stamp,flow/top/pdn.tcl flow/top/grid.tcl) $(TOP_COMMON) $(TOP_BUILD)/2_floorplan.odb
 	$(call top_stage,$(OPENROAD) -no_init -exit flow/top/pdn.tcl,3_pdn)
 
 $(TOP_BUILD)/4_place.odb: $(call stamp,flow/top/place.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_BUILD)/3_pdn.odb
@@ -73,13 +73,14 @@ $(TOP_BUILD)/5_groute.odb: $(call stamp,flow/top/groute.tcl flow/top/images.tcl 
 	$(call top_stage,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/top/groute.tcl,5_groute)
 
 $(TOP_BUILD)/5_route.odb: $(call stamp,flow/top/droute.tcl) $(TOP_COMMON) $(TOP_BUILD)/5_groute.odb
-	$(call top_stage,FLOW_THREADS=4 DROUTE_END_ITER=8 $(OPENROAD) -no_init -exit flow/top/droute.tcl,5_route)
+	$(call top_stage,DROUTE_STAGE=5_route FLOW_THREADS=4 DROUTE_END_ITER=8 $(OPENROAD) -no_init -exit flow/top/droute.tcl,5_route)
 
 # Timing repair on the routed database, extracted, on the partition's final
-# views (first pass); the whole design routed again (reroute.tcl); a second
-# repair on that route, then a scratch route of the second pass's unrouted
-# nets alone with every other wire held, in rounds, spliced into the
-# repaired DEF
+# views (first pass); the first pass's design read again on the partition's
+# abstract with its grid built again (regrid.tcl) and routed again whole
+# (reroute.tcl, then droute.tcl); a second repair on that route; its design
+# routed again whole in detail (droute.tcl); a third pass of flavour swaps
+# alone, which changes no wire
 $(TOP_BUILD)/5_eco_placed_input.spef: $(call stamp,flow/common/eco_extract.tcl) $(TOP_BUILD)/5_route.odb
 	$(call top_stage,ECO_EXTRACT_DB=$(TOP_BUILD)/5_route.odb ECO_EXTRACT_SPEF=$@ \
 	    $(OPENROAD) -no_init -exit flow/common/eco_extract.tcl,5_eco_extract)
@@ -87,11 +88,17 @@ $(TOP_BUILD)/5_eco_placed_input.spef: $(call stamp,flow/common/eco_extract.tcl) 
 $(TOP_BUILD)/5_eco_placed.odb $(TOP_BUILD)/5_eco_placed.def &: $(call stamp,flow/top/eco.tcl flow/common/eco.tcl flow/common/hold.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_VIEWS_ALL) $(TOP_BUILD)/5_eco_placed_input.spef
 	$(call top_stage,$(OPENROAD) -no_init -exit flow/top/eco.tcl,5_eco)
 
+$(TOP_BUILD)/5_regrid.odb: $(call stamp,flow/top/regrid.tcl flow/top/grid.tcl) $(TOP_COMMON) $(TOP_PARTITION_VIEWS_ALL) $(TOP_BUILD)/5_eco_placed.def
+	$(call top_stage,$(OPENROAD) -no_init -exit flow/top/regrid.tcl,5_regrid)
+
 # The first pass's scratch rounds and check rounds had left 225 violations
 # in sign-off's routing check (top_signoff_7); the whole route had left 41.
 # Threads and passes as the detailed route (top_droute_2).
-$(TOP_BUILD)/5_rerouted.odb: $(call stamp,flow/top/reroute.tcl flow/common/eco.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_BUILD)/5_eco_placed.odb
-	$(call top_stage,FLOW_THREADS=4 DROUTE_END_ITER=8 $(OPENROAD) -no_init -exit flow/top/reroute.tcl,5_reroute)
+$(TOP_BUILD)/5_reglobal.odb: $(call stamp,flow/top/reroute.tcl flow/common/eco.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_BUILD)/5_regrid.odb
+	$(call top_stage,FLOW_THREADS=4 $(OPENROAD) -no_init -exit flow/top/reroute.tcl,5_reroute)
+
+$(TOP_BUILD)/5_rerouted.odb: $(call stamp,flow/top/droute.tcl flow/common/eco.tcl) $(TOP_COMMON) $(TOP_BUILD)/5_reglobal.odb
+	$(call top_stage,DROUTE_STAGE=5_rerouted FLOW_THREADS=4 DROUTE_END_ITER=8 $(OPENROAD) -no_init -exit flow/top/droute.tcl,5_rerouted)
 
 $(TOP_BUILD)/5_eco2_placed_input.spef: $(call stamp,flow/common/eco_extract.tcl) $(TOP_BUILD)/5_rerouted.odb
 	$(call top_stage,ECO_EXTRACT_DB=$(TOP_BUILD)/5_rerouted.odb ECO_EXTRACT_SPEF=$@ \
@@ -100,35 +107,17 @@ $(TOP_BUILD)/5_eco2_placed_input.spef: $(call stamp,flow/common/eco_extract.tcl)
 $(TOP_BUILD)/5_eco2_placed.odb $(TOP_BUILD)/5_eco2_placed.def &: $(call stamp,flow/top/eco.tcl flow/common/eco.tcl flow/common/hold.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_VIEWS_ALL) $(TOP_BUILD)/5_eco2_placed_input.spef
 	$(call top_stage,ECO_PASS=2 $(OPENROAD) -no_init -exit flow/top/eco.tcl,5_eco2)
 
-# Three rounds left 21 of the top's violations (41 before the ECO), all
-# shorts and spacing on M3 against the grid's via stacks; a fourth round on
-# their 19 nets held 29 after two passes (stopped)
-TOP_ECO_ROUNDS := 3
+$(TOP_BUILD)/5_eco2_routed.odb: $(call stamp,flow/top/droute.tcl flow/common/eco.tcl) $(TOP_COMMON) $(TOP_BUILD)/5_eco2_placed.odb
+	$(call top_stage,DROUTE_STAGE=5_eco2_routed FLOW_THREADS=4 DROUTE_END_ITER=8 $(OPENROAD) -no_init -exit flow/top/droute.tcl,5_eco2_routed)
 
-$(TOP_BUILD)/5_eco.def: $(ECO_ROUTE_SCRIPTS) $(TOP_BUILD)/5_eco2_placed.def
-	$(call top_stage,ECO_DRC=$(TOP_BUILD)/reports/5_eco_drc.rpt \
-	    ECO_SETUP="set_routing_layers -signal M2-M7 -clock M4-M7" OPENROAD=$(OPENROAD) \
-	    $(PYTHON) flow/common/eco_rounds.py $(TOP_BUILD)/5_eco2_placed $@ $(TOP_ECO_ROUNDS),5_eco_route)
+$(TOP_BUILD)/5_eco3_input.spef: $(call stamp,flow/common/eco_extract.tcl) $(TOP_BUILD)/5_eco2_routed.odb
+	$(call top_stage,ECO_EXTRACT_DB=$(TOP_BUILD)/5_eco2_routed.odb ECO_EXTRACT_SPEF=$@ \
+	    $(OPENROAD) -no_init -exit flow/common/eco_extract.tcl,5_eco3_extract)
 
-# The whole route of reroute.tcl, run in the session of its global route,
-# left wires on M8 on 367 nets, 300 of them still there after the rounds
-# (sign-off's routing check, top_layer): ECO_ABOVE_LAYER routes them again
-# with the level's layers before the rounds (runs/top_backend.rst, section
-# 12)
-TOP_ECO_REPAIR_ROUNDS := 3
+$(TOP_BUILD)/5_eco3.odb: $(call stamp,flow/top/eco.tcl flow/common/eco.tcl flow/common/hold.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_VIEWS_ALL) $(TOP_BUILD)/5_eco3_input.spef
+	$(call top_stage,ECO_PASS=3 $(OPENROAD) -no_init -exit flow/top/eco.tcl,5_eco3)
 
-$(TOP_BUILD)/5_eco_repaired.def: $(ECO_REPAIR_SCRIPTS) $(TOP_BUILD)/5_eco.def
-	$(call top_stage,ECO_CHECK_REPORT=$(TOP_BUILD)/reports/5_eco_check.rpt FLOW_THREADS=$(ECO_REPAIR_THREADS) ECO_SHORT_ROUND=1 ECO_ABOVE_LAYER=M8 \
-	    ECO_REPAIR_NETS="$$(ls $(TOP_BUILD)/5_eco2_placed*_nets.txt | grep -v _fix)" ECO_CHECK_STRIPS=16 \
-	    ECO_REPAIR_GUIDES=$(TOP_BUILD)/5_rerouted.guide \
-	    ECO_SETUP="set_routing_layers -signal M2-M7 -clock M4-M7" OPENROAD=$(OPENROAD) \
-	    $(PYTHON) flow/common/eco_repair.py $(TOP_BUILD)/5_eco2_placed $(TOP_BUILD)/5_eco.def $@ $(TOP_ECO_REPAIR_ROUNDS),5_eco_repair)
-
-$(TOP_BUILD)/5_eco.odb: $(call stamp,flow/common/eco_load.tcl) $(TOP_BUILD)/5_eco_repaired.def
-	$(call top_stage,ECO_STEM=$(TOP_BUILD)/5_eco2_placed ECO_DEF=$(TOP_BUILD)/5_eco_repaired.def ECO_ODB=$@ \
-	    $(OPENROAD) -no_init -exit flow/common/eco_load.tcl,5_eco_load)
-
-$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef &: $(call stamp,flow/top/finish.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_BUILD)/5_eco.odb
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef &: $(call stamp,flow/top/finish.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_BUILD)/5_eco3.odb
 	$(call top_stage,$(OPENROAD) -no_init -exit flow/top/finish.tcl,6_final)
 
 # Stream-out with the partition's own layout; only the SRAM model has none.

@@ -317,3 +317,204 @@ proc eco_strip_routes {block guides} {
     }
     return $stripped
 }
+
+# ----------------------------------------------------------------------------
+# Threshold-voltage swaps on a routed database
+# ----------------------------------------------------------------------------
+#
+# The third ECO pass changes only the flavour of cells (ASAP7 R, L and SL
+# cells of one function and size share their outline and pin shapes), so
+# that every wire stays as routed and the extracted parasitics still hold.
+# Setup: cells of the data paths that miss setup_margin_ps go one flavour
+# faster, a round at a time; a swap that puts a hold path below
+# hold_floor_ps is undone and the cell is left alone. Slew: the driver of
+# a pin over its limit goes one flavour faster. Clock nets' cells are left
+# alone, so the trees' latencies stay. The SL share of cells stays below
+# slvt_share_max (a fraction). Returns the number of swaps kept.
+
+proc eco_vt_faster {master_name} {
+    if {[regexp {^(.*)_ASAP7_75t_R$} $master_name -> base]} {
+        return ${base}_ASAP7_75t_L
+    }
+    if {[regexp {^(.*)_ASAP7_75t_L$} $master_name -> base]} {
+        return ${base}_ASAP7_75t_SL
+    }
+    return ""
+}
+
+proc eco_vt_slvt_share {block} {
+    set cells 0
+    set slvt 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        incr cells
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+    return [expr {$cells == 0 ? 0.0 : double($slvt) / $cells}]
+}
+
+# Instance of a path pin that may be swapped: a standard cell whose outputs
+# drive no clock net
+proc eco_vt_candidate {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+        return ""
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+        return ""
+    }
+    if {[string match ICG* [$master getName]]} {
+        return ""
+    }
+    foreach other [$inst getITerms] {
+        if {![$other isOutputSignal]} continue
+        set net [$other getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return ""
+        }
+    }
+    return $inst
+}
+
+proc eco_vt_swap {setup_margin_ps hold_floor_ps slvt_share_max rounds} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set frozen {}
+    set kept 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set swapped {}
+        # Setup paths below the margin
+        set paths [find_timing_paths -path_delay max -group_path_count 100000 \
+                       -endpoint_path_count 1 -slack_max $setup_margin_ps]
+        # Slew violators' drivers
+        tee -variable text {report_check_types -max_slew -violators}
+        set slew_drivers {}
+        foreach line [split $text \n] {
+            if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+            set pin [get_pins -quiet $pin_name]
+            if {[llength $pin] != 1} continue
+            set net [get_nets -of_objects $pin]
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                lappend slew_drivers $driver
+            }
+        }
+        set pins $slew_drivers
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                lappend pins [get_property $point pin]
+            }
+        }
+        foreach pin $pins {
+            set inst [eco_vt_candidate $pin]
+            if {$inst eq ""} continue
+            set name [$inst getName]
+            if {[dict exists $swapped $name] || [dict exists $frozen $name]} continue
+            set faster [eco_vt_faster [[$inst getMaster] getName]]
+            if {$faster eq "" || [$db findMaster $faster] eq "NULL"} continue
+            if {[string match *_SL $faster] && [eco_vt_slvt_share $block] >= $slvt_share_max} continue
+            dict set swapped $name [list $inst [$inst getMaster]]
+            if {![$inst swapMaster [$db findMaster $faster]]} {
+                error "eco_vt_swap: $name not swapped to $faster"
+            }
+        }
+        puts [format "eco_vt_swap round %d: %d setup paths below %.1f ps, %d slew drivers, %d cells one flavour faster" \
+                  $round [llength $paths] $setup_margin_ps [llength $slew_drivers] [dict size $swapped]]
+        if {[dict size $swapped] == 0} {
+            break
+        }
+        # Hold: swaps on paths below the floor are undone
+        set undone 0
+        foreach path [find_timing_paths -path_delay min -group_path_count 100000 \
+                          -endpoint_path_count 1 -slack_max $hold_floor_ps] {
+            foreach point [get_property $path points] {
+                set inst [eco_vt_candidate [get_property $point pin]]
+                if {$inst eq ""} continue
+                set name [$inst getName]
+                if {![dict exists $swapped $name]} continue
+                if {![$inst swapMaster [lindex [dict get $swapped $name] 1]]} {
+                    error "eco_vt_swap: $name not swapped back"
+                }
+                dict unset swapped $name
+                dict set frozen $name 1
+                incr undone
+            }
+        }
+        incr kept [dict size $swapped]
+        puts "eco_vt_swap round $round: $undone swaps undone for hold below $hold_floor_ps ps"
+        report_worst_slack -max
+        report_worst_slack -min
+    }
+    puts [format "eco_vt_swap: %d swaps kept, SL share %.1f%%" $kept [expr {100.0 * [eco_vt_slvt_share $block]}]]
+    return $kept
+}
+
+# Hold by flavour: cells of the data paths below hold_floor_ps go one
+# flavour slower (SL to L, L to R), a round at a time; a swap that puts a
+# setup path below setup_floor_ps is undone and the cell is left alone.
+# Returns the number of swaps kept.
+proc eco_vt_slower {master_name} {
+    if {[regexp {^(.*)_ASAP7_75t_SL$} $master_name -> base]} {
+        return ${base}_ASAP7_75t_L
+    }
+    if {[regexp {^(.*)_ASAP7_75t_L$} $master_name -> base]} {
+        return ${base}_ASAP7_75t_R
+    }
+    return ""
+}
+
+proc eco_vt_hold {hold_floor_ps setup_floor_ps rounds} {
+    set db [ord::get_db]
+    set frozen {}
+    set kept 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set swapped {}
+        set paths [find_timing_paths -path_delay min -group_path_count 100000 \
+                       -endpoint_path_count 1 -slack_max $hold_floor_ps]
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                set inst [eco_vt_candidate [get_property $point pin]]
+                if {$inst eq ""} continue
+                set name [$inst getName]
+                if {[dict exists $swapped $name] || [dict exists $frozen $name]} continue
+                set slower [eco_vt_slower [[$inst getMaster] getName]]
+                if {$slower eq "" || [$db findMaster $slower] eq "NULL"} continue
+                dict set swapped $name [list $inst [$inst getMaster]]
+                if {![$inst swapMaster [$db findMaster $slower]]} {
+                    error "eco_vt_hold: $name not swapped to $slower"
+                }
+            }
+        }
+        puts [format "eco_vt_hold round %d: %d hold paths below %.1f ps, %d cells one flavour slower" \
+                  $round [llength $paths] $hold_floor_ps [dict size $swapped]]
+        if {[dict size $swapped] == 0} {
+            break
+        }
+        set undone 0
+        foreach path [find_timing_paths -path_delay max -group_path_count 100000 \
+                          -endpoint_path_count 1 -slack_max $setup_floor_ps] {
+            foreach point [get_property $path points] {
+                set inst [eco_vt_candidate [get_property $point pin]]
+                if {$inst eq ""} continue
+                set name [$inst getName]
+                if {![dict exists $swapped $name]} continue
+                if {![$inst swapMaster [lindex [dict get $swapped $name] 1]]} {
+                    error "eco_vt_hold: $name not swapped back"
+                }
+                dict unset swapped $name
+                dict set frozen $name 1
+                incr undone
+            }
+        }
+        incr kept [dict size $swapped]
+        puts "eco_vt_hold round $round: $undone swaps undone for setup below $setup_floor_ps ps"
+        report_worst_slack -max
+        report_worst_slack -min
+    }
+    puts "eco_vt_hold: $kept swaps kept"
+    return $kept
+}

@@ -13,12 +13,16 @@
 # pass repairs again on the extracted parasitics of all: after the first,
 # sign-off read setup -38.9 ps on 26 endpoints (through two of the first
 # pass's wire buffers) and 18 pins over slew at SS (worst 0.43 ns).
+# reroute.tcl (REROUTE_PASS 2) routes the second pass's design again whole
+# (eco2_routed.odb), and ECO_PASS 3 reads that route's extracted parasitics
+# and changes only threshold-voltage flavours (eco_vt_swap), so that no
+# wire changes: it writes eco3.odb for finish.tcl.
 set eco_pass 1
 if {[info exists ::env(ECO_PASS)]} {
     set eco_pass $::env(ECO_PASS)
 }
-set eco_input  [dict get {1 droute.odb 2 eco_routed.odb} $eco_pass]
-set eco_output [dict get {1 eco_placed 2 eco2_placed} $eco_pass]
+set eco_input  [dict get {1 droute.odb 2 eco_routed.odb 3 eco2_routed.odb} $eco_pass]
+set eco_output [dict get {1 eco_placed 2 eco2_placed 3 eco3} $eco_pass]
 
 source flow/common/kit.tcl
 source flow/common/hold.tcl
@@ -63,8 +67,53 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
 
+# Third pass: flavour swaps alone on the whole route of the second pass's
+# design, to a setup margin of 5 ps, undone where hold falls below 2 ps,
+# with at most 30% of the cells SL (the plan's limit is 32%)
+if {$eco_pass == 3} {
+    # Slew limit 10% under the libraries' 320 ps for this pass alone: the
+    # partition's sign-off read 12 pins at up to 324.4 ps at FF
+    # (partition_signoff_11) that this session's timer, on the one SPEF,
+    # does not report
+    set_max_transition 290 [current_design]
+    eco_vt_swap 5 2 0.30 4
+    puts "swapped, as routed:"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_check_types -max_slew -max_capacitance -violators
+    write_db $build_dir/eco3.odb
+    exit
+}
+
 # Cells as they stand, to find what the repair adds or resizes
 set before [eco_cells $block]
+
+# The named sinks' clock pins, in the second pass, joined to the nearest
+# leaf net of the ungated tree: after the first pass sized its leaf buffer
+# up, sign-off still read 61.7 ps of slew at TT on the pin, which lies
+# 38 um from its leaf buffer at the far end of a leaf net that spans 45 um
+# (clknet_leaf_6_clk_regs, partition_signoff_11).
+if {$eco_pass == 2} {
+    source flow/common/clock.tcl
+    foreach sink $eco_clock_sinks {
+        set pin [get_pins $sink]
+        if {[llength $pin] != 1} {
+            error "clock sink $sink not found"
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set old_net [$iterm getNet]
+        puts "clock sink $sink: was on [$old_net getName]"
+        $iterm disconnect
+        join_open_clock_pins [list $iterm]
+        # Both nets unrouted, so that they get guides to their pins
+        foreach net [list $old_net [$iterm getNet]] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+}
 
 # Repair
 global_route -start_incremental

@@ -7,8 +7,8 @@ source flow/partition/settings.tcl
 source flow/partition/settings_backend.tcl
 set_thread_count $flow_threads
 
-# The second ECO pass's database (flow/partition/eco.tcl)
-read_db $build_dir/eco2.odb
+# The third ECO pass's database (flow/partition/eco.tcl)
+read_db $build_dir/eco3.odb
 read_kit_liberty
 set ::clock_tree_built 1
 read_sdc_strict $func_sdc

@@ -49,7 +49,8 @@ if {$corner ne "slow"} {
     exit
 }
 
-# Abstract: every layer to M6 blocked, except the M6 stripes kept for the top
+# Abstract: every layer to M6 blocked over the whole die, except the M6
+# stripes kept for the top
 set raw_lef $view_dir/fec_partition.raw.lef
 write_abstract_lef -bloat_occupied_layers $raw_lef
 
@@ -105,7 +106,14 @@ foreach line $lines {
             set replaced 1
             continue
         }
-        set skip 0
+        # Every other layer blocked over the whole die, so that the abstract
+        # does not depend on the route: the bloated boxes end where the
+        # route's shapes end (y = 82.049 um in the abstract that the top was
+        # built on, 82.061 um after the partition was routed again)
+        puts $output $line
+        puts $output [format "      RECT 0.000 0.000 %.3f %.3f ;" $width $height]
+        set skip 1
+        continue
     }
     if {!$skip} {
         puts $output $line

@@ -11,7 +11,38 @@ if {[info exists ::env(FLOW_THREADS)]} {
 }
 set_thread_count $flow_threads
 
-read_db $out_dir/5_groute.odb
+# DROUTE_STAGE names the stage: 5_route (the global route's database,
+# 5_groute.odb), 5_rerouted (the first ECO pass's design routed again,
+# 5_reglobal.odb from reroute.tcl) or 5_eco2_routed (the second ECO pass's
+# design, 5_eco2_placed.odb: its wires are removed and the guides are those
+# that the pass wrote, from its global route of the whole design).
+set stage 5_route
+if {[info exists ::env(DROUTE_STAGE)]} {
+    set stage $::env(DROUTE_STAGE)
+}
+set input  [dict get {5_route 5_groute 5_rerouted 5_reglobal 5_eco2_routed 5_eco2_placed} $stage]
+set drc_report $out_dir/reports/[dict get {5_route 5_route_drc.rpt 5_rerouted 5_reroute_drc.rpt 5_eco2_routed 5_eco2_route_drc.rpt} $stage]
+read_db $out_dir/$input.odb
+if {$stage eq "5_eco2_routed"} {
+    source flow/common/eco.tcl
+    set block [ord::get_db_block]
+    puts "droute: wires of [eco_strip_routes $block 1] nets removed, guides cleared"
+    read_guides $out_dir/5_eco2_placed.guide
+    set grid [$block getGCellGrid]
+    set step [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+    set uncovered 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {![eco_guides_cover $net $step]} {
+            puts "net with a pin outside its guides: [$net getName]"
+            incr uncovered
+        }
+    }
+    if {$uncovered > 0} {
+        error "$uncovered signal nets have pins outside their guides"
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -32,10 +63,10 @@ if {[info exists ::env(DROUTE_END_ITER)]} {
     set passes [list -droute_end_iter $::env(DROUTE_END_ITER)]
 }
 detailed_route {*}$passes \
-    -output_drc $out_dir/reports/5_route_drc.rpt \
+    -output_drc $drc_report \
     -verbose 1
 
-set drc_file [open $out_dir/reports/5_route_drc.rpt]
+set drc_file [open $drc_report]
 set violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
 close $drc_file
 puts "router violations: $violations"
@@ -44,6 +75,6 @@ puts "router violations: $violations"
 # Antennas
 # ----------------------------------------------------------------------------
 
-check_antennas -report_file $out_dir/reports/5_route_antennas.rpt
+check_antennas -report_file $out_dir/reports/${stage}_antennas.rpt
 
-write_db $out_dir/5_route.odb
+write_db $out_dir/$stage.odb

@@ -8,15 +8,17 @@
 # eco_load.tcl; see flow/common/eco.tcl).
 #
 # ECO_PASS 1 reads the detailed route (5_route.odb) and hands off
-# 5_eco_placed.*, whose design reroute.tcl routes again whole; ECO_PASS 2
-# reads that route (5_rerouted.odb) and hands off 5_eco2_placed.* to the
-# scratch route.
+# 5_eco_placed.*, whose design is routed again whole (regrid.tcl,
+# reroute.tcl, droute.tcl); ECO_PASS 2 reads that route (5_rerouted.odb)
+# and hands off 5_eco2_placed.*, whose design droute.tcl routes again whole
+# in detail with the pass's guides (5_eco2_routed.odb); ECO_PASS 3 reads
+# that route and swaps flavours alone (5_eco3.odb).
 set eco_pass 1
 if {[info exists ::env(ECO_PASS)]} {
     set eco_pass $::env(ECO_PASS)
 }
-set eco_input  [dict get {1 5_route 2 5_rerouted} $eco_pass]
-set eco_output [dict get {1 5_eco_placed 2 5_eco2_placed} $eco_pass]
+set eco_input  [dict get {1 5_route 2 5_rerouted 3 5_eco2_routed} $eco_pass]
+set eco_output [dict get {1 5_eco_placed 2 5_eco2_placed 3 5_eco3} $eco_pass]
 
 source flow/top/views.tcl
 source flow/common/hold.tcl
@@ -56,7 +58,7 @@ set_propagated_clock [all_clocks]
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
-set report $out_dir/reports/[dict get {1 5_eco 2 5_eco2} $eco_pass].txt
+set report $out_dir/reports/[dict get {1 5_eco 2 5_eco2 3 5_eco3} $eco_pass].txt
 file delete $report
 
 # ----------------------------------------------------------------------------
@@ -67,6 +69,28 @@ file delete $report
 # timer sees them only through a SPEF.
 read_spef $out_dir/${eco_output}_input.spef
 timing_summary "routed" $report
+
+# Third pass: flavour swaps alone on the whole route of the second pass's
+# design (droute.tcl, 5_eco2_routed), so that no wire changes: setup to a
+# margin of 5 ps, undone where hold falls below 2 ps; then hold below 2 ps
+# by slower flavours, undone where setup falls below 2 ps; at most 30% of
+# the cells SL (the plan's limit is 32%)
+if {$eco_pass == 3} {
+    tee -file $report -append {report_checks -path_delay min -corner slow -digits 1}
+    # Slew limit 10% under the libraries' 320 ps for this pass alone: the
+    # partition's sign-off read 12 pins at up to 324.4 ps at FF
+    # (partition_signoff_11) that this session's timer, on the one SPEF,
+    # does not report
+    set_max_transition 290 [current_design]
+    eco_vt_swap 5 2 0.30 4
+    eco_vt_hold 2 2 4
+    timing_summary "swapped" $report
+    tee -file $report -append {report_checks -path_delay max -corner slow -digits 1}
+    tee -file $report -append {report_checks -path_delay min -corner slow -digits 1}
+    tee -file $report -append {report_check_types -max_slew -max_capacitance -violators}
+    write_db $out_dir/5_eco3.odb
+    exit
+}
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -7,7 +7,7 @@ set out_dir $::env(TOP_BUILD)
 set_thread_count 4
 
 read_top_liberty
-read_db $out_dir/5_eco.odb
+read_db $out_dir/5_eco3.odb
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------

@@ -8,47 +8,7 @@ set_thread_count 4
 
 read_db $out_dir/2_floorplan.odb
 
-# ----------------------------------------------------------------------------
-# Supply nets
-# ----------------------------------------------------------------------------
-
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-
-# ----------------------------------------------------------------------------
-# Core grid
-# ----------------------------------------------------------------------------
-
-# Rails on M1 and M2 join M7 straps by via stacks, since M3 to M6 carry the
-# band's buses. M7 and M8 straps cover the whole die, partitions included,
-# and M8 holds the block's supply pins for the SoC's M9 grid.
-define_pdn_grid -name core -voltage_domains CORE -pins M8
-add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -snap_to_grid
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4 -snap_to_grid
-
-# V6 and V7 cuts at 80 nm pitch, since the stock arrays break the 45 nm
-# cut spacing of the DRC deck.
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.08 0.08}
-add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
-
-# ----------------------------------------------------------------------------
-# Macro grids
-# ----------------------------------------------------------------------------
-
-# Partition supply pins are M6 straps, joined from the M7 straps above.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells fec_partition
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
-
-# SRAM supply pins are M4 stripes, under M7 straps that cross them.
-define_pdn_grid -name srams -voltage_domains CORE -macro -cells $kit_sram -halo {2 2 2 2}
-add_pdn_connect -grid srams -layers {M4 M7} -cut_pitch {0.08 0.08}
-
-pdngen
+source flow/top/grid.tcl
 
 # ----------------------------------------------------------------------------
 # Checks

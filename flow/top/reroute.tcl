@@ -8,10 +8,13 @@
 # the check rounds (top_signoff_7), where the whole route had left 41: the
 # router applies neither corner spacing nor most end-of-line rules against a
 # special wire. Here every signal and clock wire of the first pass's
-# database is removed and the design is routed as in groute.tcl and
-# droute.tcl, without their repairs; the second ECO pass (eco.tcl,
-# ECO_PASS 2) repairs on this route's extracted parasitics, and only its
-# own nets go to the scratch route.
+# database, read again with its grid built again (regrid.tcl), is removed
+# and the design is routed globally as in groute.tcl, without its repairs;
+# droute.tcl routes it in detail in a session of its own (5_rerouted.odb).
+# With both in one session the detailed route left wires on M8 on 367 nets
+# (top_reroute_1). The second ECO pass (eco.tcl, ECO_PASS 2) repairs on
+# the detailed route's extracted parasitics, and its design is routed again
+# whole in detail (droute.tcl, 5_eco2_routed.odb).
 
 source flow/top/views.tcl
 source flow/common/hold.tcl
@@ -27,7 +30,7 @@ set_thread_count $flow_threads
 # The constraints name the clock nets, which the global route keeps to the
 # clock layers (groute.tcl found 640)
 read_top_liberty
-read_db $out_dir/5_eco_placed.odb
+read_db $out_dir/5_regrid.odb
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
@@ -52,18 +55,4 @@ global_route \
     -verbose
 write_guides $out_dir/5_rerouted.guide
 
-# Detailed route, as droute.tcl, with the same bound on its passes
-set_routing_layers -signal M2-M7 -clock M4-M7
-set passes {}
-if {[info exists ::env(DROUTE_END_ITER)]} {
-    set passes [list -droute_end_iter $::env(DROUTE_END_ITER)]
-}
-detailed_route {*}$passes \
-    -output_drc $out_dir/reports/5_reroute_drc.rpt \
-    -verbose 1
-
-set drc_file [open $out_dir/reports/5_reroute_drc.rpt]
-puts "router violations: [regexp -all -line {^\s*violation type:} [read $drc_file]]"
-close $drc_file
-
-write_db $out_dir/5_rerouted.odb
+write_db $out_dir/5_reglobal.odb

@@ -81,3 +81,12 @@ top_signoff_8,bearberry_fec,signoff,5.4,,-12.9,,206,5237,2026-12-22,c57b507
 own_checks_6,both,own_checks,-0.9,,-9.2,,,,2026-12-22,c57b507
 partition_signoff_11,fec_partition,signoff,-5.1,,5.7,,400,8392,2026-12-22,ad2f063
 top_signoff_9,bearberry_fec,signoff,5.4,,-12.9,,206,5237,2026-12-22,ad2f063
+partition_eco_10,fec_partition,eco,20.3,0,6.0,,,,2026-12-22,61a1049
+partition_reroute_2,fec_partition,reroute,,,,,0,,2026-12-22,61a1049
+partition_eco_11,fec_partition,eco,9.8,0,3.8,,0,,2026-12-22,61a1049
+top_regrid_1,bearberry_fec,regrid,,,,,,,2026-12-22,61a1049
+top_reroute_2,bearberry_fec,reroute,,,,54,0,,2026-12-22,61a1049
+top_eco_4,bearberry_fec,eco,14.7,0,6.0,,,,2026-12-22,61a1049
+top_reroute_3,bearberry_fec,reroute,,,,,0,,2026-12-22,61a1049
+partition_signoff_12,fec_partition,signoff,9.8,,0.5,,0,8392,2026-12-22,61a1049
+top_final_7,bearberry_fec,final,5.0,0,3.3,,0,,2026-12-22,61a1049

@@ -20,10 +20,10 @@ fec_partition,core_area_um2,16736.2
 fec_partition,die_area_um2,17365.8
 fec_partition,excepted_endpoints,0
 fec_partition,exceptions,1
-fec_partition,hold_slack_ns,0.005657
+fec_partition,hold_slack_ns,0.000526
 fec_partition,period_ns,1.176
-fec_partition,power_mw,27.801
-fec_partition,setup_slack_ns,-0.005079
+fec_partition,power_mw,27.7964
+fec_partition,setup_slack_ns,0.009765
 fec_partition,synth_cells,45275
 fec_partition,timed_endpoints,42067
-fec_partition,wire_length_um,355393
+fec_partition,wire_length_um,354812

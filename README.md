@@ -25,6 +25,8 @@ every port on the west edge.*
 
 ## Status
 
+**Latest (commit after `61a1049`):** the partition, routed again whole after its second ECO pass (partition_reroute_2, 0 router violations) with a third pass of flavour swaps (partition_eco_11), had no failure left under any of its pending rows in partition_signoff_12 (setup +9.8 ps, hold +0.5 ps; the run failed only because those rows were now unneeded); the rows were removed and the run again without them had not ended when this commit was made. The top, rebuilt from its first ECO pass with the narrower grid stacks and the partition's new abstract and routed whole twice (top_reroute_2 and top_reroute_3, 0 router violations each), reached its final stage (top_final_7: setup +5.0 ps, hold +3.3 ps in the flow's timer); its GDS and sign-off were not run. The figures below predate these runs.
+
 The design is **not signed off**. The RTL is frozen (commit `f1ad41e`, plan
 section 2.8). Both levels have been taken through scan, clock tree, global
 and detailed routing, an ECO stage on the routed database, fill and GDS,

@@ -123,13 +123,23 @@ $(PARTITION_BUILD)/eco2_routed.odb: $(call stamp,flow/partition/reroute.tcl flow
 	$(call run_stage,REROUTE_PASS=2 FLOW_THREADS=$(REROUTE_THREADS) $(OPENROAD) -no_init -exit flow/partition/reroute.tcl,reroute2)
 
 # Third pass: threshold-voltage flavour swaps alone on that route's
-# extracted parasitics, so that no wire changes
-$(PARTITION_BUILD)/eco3_input.spef: $(call stamp,flow/common/eco_extract.tcl) $(PARTITION_BUILD)/eco2_routed.odb
-	$(call run_stage,ECO_EXTRACT_DB=$(PARTITION_BUILD)/eco2_routed.odb ECO_EXTRACT_SPEF=$@ \
+# extracted parasitics, so that no wire changes.
+#
+# PARTITION_LAST_ROUTE names the route that the third pass reads. The
+# default, droute, takes the first detailed route straight to the swaps:
+# the three whole routes of the chain above take about 8.5 h on 11 threads
+# (partition_droute_2, partition_reroute_1 and _2), more than a session on
+# a new machine allows, and the placement now bounds wires at 50 um
+# (place.tcl), which was the first pass's largest repair. eco2_routed
+# builds the whole chain.
+PARTITION_LAST_ROUTE ?= droute
+
+$(PARTITION_BUILD)/eco3_input.spef: $(call stamp,flow/common/eco_extract.tcl) $(PARTITION_BUILD)/$(PARTITION_LAST_ROUTE).odb
+	$(call run_stage,ECO_EXTRACT_DB=$(PARTITION_BUILD)/$(PARTITION_LAST_ROUTE).odb ECO_EXTRACT_SPEF=$@ \
 	    $(OPENROAD) -no_init -exit flow/common/eco_extract.tcl,eco3_extract)
 
 $(PARTITION_BUILD)/eco3.odb: $(call stamp,flow/partition/eco.tcl flow/common/eco.tcl) $(PARTITION_BACK) $(PARTITION_SDC) $(PARTITION_BUILD)/eco3_input.spef
-	$(call run_stage,ECO_PASS=3 $(OPENROAD) -no_init -exit flow/partition/eco.tcl,eco3)
+	$(call run_stage,ECO_PASS=3 ECO_LAST_ROUTE=$(PARTITION_LAST_ROUTE) $(OPENROAD) -no_init -exit flow/partition/eco.tcl,eco3)
 
 $(PARTITION_BUILD)/final.odb $(PARTITION_BUILD)/final.def $(PARTITION_BUILD)/final.v $(PARTITION_BUILD)/final.spef &: $(call stamp,flow/partition/finish.tcl) $(PARTITION_BACK) $(PARTITION_SDC) $(PARTITION_BUILD)/eco3.odb
 	$(call run_stage,$(OPENROAD) -no_init -exit flow/partition/finish.tcl,finish)

@@ -16,6 +16,20 @@ TOP_PARTITION_VIEWS_ALL := $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB_SLOW) $(TOP_
 
 TOP_PARTITION_GDS      := $(TOP_PARTITION_VIEWS)/fec_partition.gds
 
+# Views that the top is built on up to its third ECO pass: the placed
+# partition's, whose ideal clock carries the partition SDC's latency budget
+# (210 to 250 ps) in place of the tree. The top's build then runs beside the
+# partition's route, not after it; the third pass (flavour swaps on the
+# final views), the final stage, the stream-out and sign-off read the routed
+# partition's views. The abstract does not depend on the route (views.tcl),
+# and the third pass stops if the two abstracts differ.
+TOP_IMPL_VIEWS         ?= $(TOP_PARTITION_VIEWS)/placed_views
+TOP_IMPL_LEF           := $(TOP_IMPL_VIEWS)/fec_partition.lef
+TOP_IMPL_LIB_SLOW      := $(TOP_IMPL_VIEWS)/fec_partition_slow.lib
+TOP_IMPL_LIB_FAST      := $(TOP_IMPL_VIEWS)/fec_partition_fast.lib
+TOP_IMPL_VIEWS_ALL     := $(TOP_IMPL_LEF) $(TOP_IMPL_LIB_SLOW) $(TOP_IMPL_LIB_FAST)
+IMPL := TOP_PARTITION_LEF=$(TOP_IMPL_LEF) TOP_PARTITION_LIB_SLOW=$(TOP_IMPL_LIB_SLOW) TOP_PARTITION_LIB_FAST=$(TOP_IMPL_LIB_FAST)
+
 # The partition database whose scan chains the top chains join
 TOP_PARTITION_DB       ?= $(TOP_PARTITION_VIEWS)/placed.odb
 
@@ -49,72 +63,74 @@ endef
 $(TOP_BUILD)/1_synth.v: $(call stamp,flow/top/synth.tcl flow/common/kit.tcl $(TOP_RTL)) $(KIT_LIB_DIR)/.unpacked
 	$(call top_stage,$(YOSYS) -c flow/top/synth.tcl,1_synth)
 
-$(TOP_BUILD)/2_floorplan.odb: $(call stamp,flow/top/floorplan.tcl) $(TOP_COMMON) $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB_SLOW) $(TOP_PARTITION_LIB_FAST) $(TOP_BUILD)/1_synth.v
-	$(call top_stage,$(OPENROAD) -no_init -exit flow/top/floorplan.tcl,2_floorplan)
+$(TOP_BUILD)/2_floorplan.odb: $(call stamp,flow/top/floorplan.tcl) $(TOP_COMMON) $(TOP_IMPL_VIEWS_ALL) $(TOP_BUILD)/1_synth.v
+	$(call top_stage,$(IMPL) $(OPENROAD) -no_init -exit flow/top/floorplan.tcl,2_floorplan)
 
 $(TOP_BUILD)/3_pdn.odb: $(call stamp,flow/top/pdn.tcl flow/top/grid.tcl) $(TOP_COMMON) $(TOP_BUILD)/2_floorplan.odb
-	$(call top_stage,$(OPENROAD) -no_init -exit flow/top/pdn.tcl,3_pdn)
+	$(call top_stage,$(IMPL) $(OPENROAD) -no_init -exit flow/top/pdn.tcl,3_pdn)
 
 $(TOP_BUILD)/4_place.odb: $(call stamp,flow/top/place.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_BUILD)/3_pdn.odb
-	$(call top_stage,$(OPENROAD) -no_init -exit flow/top/place.tcl,4_place)
+	$(call top_stage,$(IMPL) $(OPENROAD) -no_init -exit flow/top/place.tcl,4_place)
 
 $(TOP_BUILD)/4_1_scan.odb: $(call stamp,flow/top/scan_chains.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_DB) $(TOP_BUILD)/4_place.odb
-	$(call top_stage,$(OPENROAD) -no_init -exit flow/top/scan_chains.tcl,4_1_scan)
+	$(call top_stage,$(IMPL) $(OPENROAD) -no_init -exit flow/top/scan_chains.tcl,4_1_scan)
 
 # The tree and every stage after it follow the partition's timing views
-$(TOP_BUILD)/4_2_cts.odb: $(call stamp,flow/top/cts.tcl flow/common/clock.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_VIEWS_ALL) $(TOP_BUILD)/4_1_scan.odb
-	$(call top_stage,$(OPENROAD) -no_init -exit flow/top/cts.tcl,4_2_cts)
+# (the placed partition's budgeted views up to the third ECO pass)
+$(TOP_BUILD)/4_2_cts.odb: $(call stamp,flow/top/cts.tcl flow/common/clock.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_IMPL_VIEWS_ALL) $(TOP_BUILD)/4_1_scan.odb
+	$(call top_stage,$(IMPL) $(OPENROAD) -no_init -exit flow/top/cts.tcl,4_2_cts)
 
 $(TOP_BUILD)/4_3_repair.odb: $(call stamp,flow/top/cts_repair.tcl flow/common/hold.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_BUILD)/4_2_cts.odb
-	$(call top_stage,$(OPENROAD) -no_init -exit flow/top/cts_repair.tcl,4_3_repair)
+	$(call top_stage,$(IMPL) $(OPENROAD) -no_init -exit flow/top/cts_repair.tcl,4_3_repair)
 
 # The pictures are drawn offscreen, with no display
 $(TOP_BUILD)/5_groute.odb: $(call stamp,flow/top/groute.tcl flow/top/images.tcl flow/common/hold.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_BUILD)/4_3_repair.odb
-	$(call top_stage,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/top/groute.tcl,5_groute)
+	$(call top_stage,QT_QPA_PLATFORM=offscreen $(IMPL) $(OPENROAD) -no_init -exit flow/top/groute.tcl,5_groute)
 
 $(TOP_BUILD)/5_route.odb: $(call stamp,flow/top/droute.tcl) $(TOP_COMMON) $(TOP_BUILD)/5_groute.odb
-	$(call top_stage,DROUTE_STAGE=5_route FLOW_THREADS=4 DROUTE_END_ITER=8 $(OPENROAD) -no_init -exit flow/top/droute.tcl,5_route)
+	$(call top_stage,DROUTE_STAGE=5_route FLOW_THREADS=4 DROUTE_END_ITER=8 $(IMPL) $(OPENROAD) -no_init -exit flow/top/droute.tcl,5_route)
 
-# Timing repair on the routed database, extracted, on the partition's final
-# views (first pass); the first pass's design read again on the partition's
+# Timing repair on the routed database, extracted, on the placed
+# partition's budgeted views (first pass); the first pass's design read again on the partition's
 # abstract with its grid built again (regrid.tcl) and routed again whole
 # (reroute.tcl, then droute.tcl); a second repair on that route; its design
 # routed again whole in detail (droute.tcl); a third pass of flavour swaps
 # alone, which changes no wire
 $(TOP_BUILD)/5_eco_placed_input.spef: $(call stamp,flow/common/eco_extract.tcl) $(TOP_BUILD)/5_route.odb
 	$(call top_stage,ECO_EXTRACT_DB=$(TOP_BUILD)/5_route.odb ECO_EXTRACT_SPEF=$@ \
-	    $(OPENROAD) -no_init -exit flow/common/eco_extract.tcl,5_eco_extract)
+	    $(IMPL) $(OPENROAD) -no_init -exit flow/common/eco_extract.tcl,5_eco_extract)
 
-$(TOP_BUILD)/5_eco_placed.odb $(TOP_BUILD)/5_eco_placed.def &: $(call stamp,flow/top/eco.tcl flow/common/eco.tcl flow/common/hold.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_VIEWS_ALL) $(TOP_BUILD)/5_eco_placed_input.spef
-	$(call top_stage,$(OPENROAD) -no_init -exit flow/top/eco.tcl,5_eco)
+$(TOP_BUILD)/5_eco_placed.odb $(TOP_BUILD)/5_eco_placed.def &: $(call stamp,flow/top/eco.tcl flow/common/eco.tcl flow/common/hold.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_IMPL_VIEWS_ALL) $(TOP_BUILD)/5_eco_placed_input.spef
+	$(call top_stage,$(IMPL) $(OPENROAD) -no_init -exit flow/top/eco.tcl,5_eco)
 
-$(TOP_BUILD)/5_regrid.odb: $(call stamp,flow/top/regrid.tcl flow/top/grid.tcl) $(TOP_COMMON) $(TOP_PARTITION_VIEWS_ALL) $(TOP_BUILD)/5_eco_placed.def
-	$(call top_stage,$(OPENROAD) -no_init -exit flow/top/regrid.tcl,5_regrid)
+$(TOP_BUILD)/5_regrid.odb: $(call stamp,flow/top/regrid.tcl flow/top/grid.tcl) $(TOP_COMMON) $(TOP_IMPL_VIEWS_ALL) $(TOP_BUILD)/5_eco_placed.def
+	$(call top_stage,$(IMPL) $(OPENROAD) -no_init -exit flow/top/regrid.tcl,5_regrid)
 
 # The first pass's scratch rounds and check rounds had left 225 violations
 # in sign-off's routing check (top_signoff_7); the whole route had left 41.
 # Threads and passes as the detailed route (top_droute_2).
 $(TOP_BUILD)/5_reglobal.odb: $(call stamp,flow/top/reroute.tcl flow/common/eco.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_BUILD)/5_regrid.odb
-	$(call top_stage,FLOW_THREADS=4 $(OPENROAD) -no_init -exit flow/top/reroute.tcl,5_reroute)
+	$(call top_stage,FLOW_THREADS=4 $(IMPL) $(OPENROAD) -no_init -exit flow/top/reroute.tcl,5_reroute)
 
 $(TOP_BUILD)/5_rerouted.odb: $(call stamp,flow/top/droute.tcl flow/common/eco.tcl) $(TOP_COMMON) $(TOP_BUILD)/5_reglobal.odb
-	$(call top_stage,DROUTE_STAGE=5_rerouted FLOW_THREADS=4 DROUTE_END_ITER=8 $(OPENROAD) -no_init -exit flow/top/droute.tcl,5_rerouted)
+	$(call top_stage,DROUTE_STAGE=5_rerouted FLOW_THREADS=4 DROUTE_END_ITER=8 $(IMPL) $(OPENROAD) -no_init -exit flow/top/droute.tcl,5_rerouted)
 
 $(TOP_BUILD)/5_eco2_placed_input.spef: $(call stamp,flow/common/eco_extract.tcl) $(TOP_BUILD)/5_rerouted.odb
 	$(call top_stage,ECO_EXTRACT_DB=$(TOP_BUILD)/5_rerouted.odb ECO_EXTRACT_SPEF=$@ \
-	    $(OPENROAD) -no_init -exit flow/common/eco_extract.tcl,5_eco2_extract)
+	    $(IMPL) $(OPENROAD) -no_init -exit flow/common/eco_extract.tcl,5_eco2_extract)
 
-$(TOP_BUILD)/5_eco2_placed.odb $(TOP_BUILD)/5_eco2_placed.def &: $(call stamp,flow/top/eco.tcl flow/common/eco.tcl flow/common/hold.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_VIEWS_ALL) $(TOP_BUILD)/5_eco2_placed_input.spef
-	$(call top_stage,ECO_PASS=2 $(OPENROAD) -no_init -exit flow/top/eco.tcl,5_eco2)
+$(TOP_BUILD)/5_eco2_placed.odb $(TOP_BUILD)/5_eco2_placed.def &: $(call stamp,flow/top/eco.tcl flow/common/eco.tcl flow/common/hold.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_IMPL_VIEWS_ALL) $(TOP_BUILD)/5_eco2_placed_input.spef
+	$(call top_stage,ECO_PASS=2 $(IMPL) $(OPENROAD) -no_init -exit flow/top/eco.tcl,5_eco2)
 
 $(TOP_BUILD)/5_eco2_routed.odb: $(call stamp,flow/top/droute.tcl flow/common/eco.tcl) $(TOP_COMMON) $(TOP_BUILD)/5_eco2_placed.odb
-	$(call top_stage,DROUTE_STAGE=5_eco2_routed FLOW_THREADS=4 DROUTE_END_ITER=8 $(OPENROAD) -no_init -exit flow/top/droute.tcl,5_eco2_routed)
+	$(call top_stage,DROUTE_STAGE=5_eco2_routed FLOW_THREADS=4 DROUTE_END_ITER=8 $(IMPL) $(OPENROAD) -no_init -exit flow/top/droute.tcl,5_eco2_routed)
 
 $(TOP_BUILD)/5_eco3_input.spef: $(call stamp,flow/common/eco_extract.tcl) $(TOP_BUILD)/5_eco2_routed.odb
 	$(call top_stage,ECO_EXTRACT_DB=$(TOP_BUILD)/5_eco2_routed.odb ECO_EXTRACT_SPEF=$@ \
 	    $(OPENROAD) -no_init -exit flow/common/eco_extract.tcl,5_eco3_extract)
 
-$(TOP_BUILD)/5_eco3.odb: $(call stamp,flow/top/eco.tcl flow/common/eco.tcl flow/common/hold.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_VIEWS_ALL) $(TOP_BUILD)/5_eco3_input.spef
+$(TOP_BUILD)/5_eco3.odb: $(call stamp,flow/top/eco.tcl flow/common/eco.tcl flow/common/hold.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_VIEWS_ALL) $(TOP_IMPL_LEF) $(TOP_BUILD)/5_eco3_input.spef
+	cmp $(TOP_IMPL_LEF) $(TOP_PARTITION_LEF)
 	$(call top_stage,ECO_PASS=3 $(OPENROAD) -no_init -exit flow/top/eco.tcl,5_eco3)
 
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef &: $(call stamp,flow/top/finish.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_BUILD)/5_eco3.odb

@@ -22,6 +22,11 @@ if {[info exists ::env(ECO_PASS)]} {
     set eco_pass $::env(ECO_PASS)
 }
 set eco_input  [dict get {1 droute.odb 2 eco_routed.odb 3 eco2_routed.odb} $eco_pass]
+# The third pass reads the route that make names (PARTITION_LAST_ROUTE):
+# the first detailed route, or the whole route of the second pass's design
+if {$eco_pass == 3 && [info exists ::env(ECO_LAST_ROUTE)]} {
+    set eco_input $::env(ECO_LAST_ROUTE).odb
+}
 set eco_output [dict get {1 eco_placed 2 eco2_placed 3 eco3} $eco_pass]
 
 source flow/common/kit.tcl
@@ -77,6 +82,10 @@ if {$eco_pass == 3} {
     # does not report
     set_max_transition 290 [current_design]
     eco_vt_swap 5 2 0.30 4
+    # Hold misses left by the route, to a slower flavour where setup keeps
+    # 2 ps (as at the top): the first detailed route read hold -4.7 ps
+    # before any ECO (partition_eco_5)
+    eco_vt_hold 2 2 4
     puts "swapped, as routed:"
     report_worst_slack -max
     report_worst_slack -min

@@ -17,7 +17,11 @@ set block [ord::get_db_block]
 # Ports and electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+# Longest wire left without a buffer, as in the ECO stage: without a bound
+# the placement's buffers drove nets of 100 um on M2 and M3 (net5373, 0.36 ns
+# of wire at SS after extraction), and the first ECO pass on the routed
+# database buffered 659 long wires (partition_eco_5)
+repair_design -max_wire_length 50
 
 # Setup repair
 repair_timing -setup -setup_margin $setup_margin_ps

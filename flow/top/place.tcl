@@ -150,7 +150,10 @@ foreach bterm [$block getBTerms] {
     incr port_buffers
 }
 puts "port buffers beside far inputs: $port_buffers"
-repair_design
+# Longest wire left without a buffer, as in the ECO stage (eco.tcl): without
+# a bound the routed top had 531 signal nets of over 150 um of wire, which
+# the first ECO pass buffered on the routed database
+repair_design -max_wire_length 100
 
 # ----------------------------------------------------------------------------
 # Legal placement

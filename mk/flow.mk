@@ -81,12 +81,7 @@ $(PARTITION_BUILD)/droute.odb: $(call stamp,flow/partition/droute.tcl) $(PARTITI
 
 # ECO: a first repair on the routed database, the whole design routed
 # again, a second repair on that route, the whole design routed again, and
-# a third pass of flavour swaps alone (flow/common/README.rst, section 3).
-# The scratch route of a pass's unrouted nets with every other wire held
-# (eco_rounds.py, eco_repair.py) serves the top.
-ECO_ROUTE_SCRIPTS := $(call stamp,flow/common/eco_rounds.py flow/common/eco_route.py flow/common/def_splice.py)
-ECO_ROUNDS        := 3
-
+# a third pass of flavour swaps alone (flow/common/README.rst, section 3)
 $(PARTITION_BUILD)/eco_placed_input.spef: $(call stamp,flow/common/eco_extract.tcl) $(PARTITION_BUILD)/droute.odb
 	$(call run_stage,ECO_EXTRACT_DB=$(PARTITION_BUILD)/droute.odb ECO_EXTRACT_SPEF=$@ \
 	    $(OPENROAD) -no_init -exit flow/common/eco_extract.tcl,eco_extract)
@@ -95,8 +90,9 @@ $(PARTITION_BUILD)/eco_placed.odb $(PARTITION_BUILD)/eco_placed.def &: $(call st
 	$(call run_stage,$(OPENROAD) -no_init -exit flow/partition/eco.tcl,eco)
 
 # The first pass's design routed again whole (flow/partition/reroute.tcl):
-# its scratch rounds had left 681 violations in sign-off's routing check
-# at a pinned thread count, since the route repeats exactly only at a fixed one
+# a route of its nets alone with the other wires held had left 681
+# violations in sign-off's routing check. The thread count is pinned, since
+# the route repeats exactly only at a fixed one.
 REROUTE_THREADS := 11
 
 $(PARTITION_BUILD)/eco_routed.odb: $(call stamp,flow/partition/reroute.tcl flow/common/eco.tcl) $(PARTITION_BACK) $(PARTITION_BUILD)/eco_placed.odb
@@ -110,15 +106,10 @@ $(PARTITION_BUILD)/eco2_placed_input.spef: $(call stamp,flow/common/eco_extract.
 $(PARTITION_BUILD)/eco2_placed.odb $(PARTITION_BUILD)/eco2_placed.def &: $(call stamp,flow/partition/eco.tcl flow/common/eco.tcl) $(PARTITION_BACK) $(PARTITION_SDC) $(PARTITION_BUILD)/eco2_placed_input.spef
 	$(call run_stage,ECO_PASS=2 $(OPENROAD) -no_init -exit flow/partition/eco.tcl,eco2)
 
-# Rounds of rule check and route after a scratch route (the top's): the
-# scratch route misses corner-spacing and end-of-line rules against the
-# held wires (flow/common/eco_repair.py)
-ECO_REPAIR_SCRIPTS := $(call stamp,flow/common/eco_repair.py flow/common/eco_check.py flow/common/eco_rounds.py flow/common/eco_route.py flow/common/def_splice.py)
-ECO_REPAIR_THREADS := 7
-
 # The second pass's design routed again whole with the second pass's guides
-# (reroute.tcl, REROUTE_PASS 2): its scratch route and check rounds had left
-# 400 violations in sign-off's routing check (partition_signoff_11)
+# (reroute.tcl, REROUTE_PASS 2): a route of its nets alone with the other
+# wires held had left 400 violations in sign-off's routing check
+# (partition_signoff_11)
 $(PARTITION_BUILD)/eco2_routed.odb: $(call stamp,flow/partition/reroute.tcl flow/common/eco.tcl) $(PARTITION_BACK) $(PARTITION_BUILD)/eco2_placed.odb
 	$(call run_stage,REROUTE_PASS=2 FLOW_THREADS=$(REROUTE_THREADS) $(OPENROAD) -no_init -exit flow/partition/reroute.tcl,reroute2)
 
@@ -181,6 +172,16 @@ $(PARTITION_PLACED_VIEWS)/fec_partition.lef $(PARTITION_PLACED_VIEWS)/fec_partit
 
 $(PARTITION_PLACED_VIEWS)/fec_partition_%.lib: $(call stamp,flow/partition/views.tcl) $(PARTITION_COMMON) $(PARTITION_SDC) $(PARTITION_BUILD)/placed.odb
 	$(call run_stage,VIEW_STAGE=placed VIEW_CORNER=$* $(OPENROAD) -no_init -exit flow/partition/views.tcl,placed_views_$*)
+
+# Views of the built tree on placement parasitics, which the top is built
+# on up to its third ECO pass (flow_top.mk)
+PARTITION_CTS_VIEWS := $(PARTITION_BUILD)/cts_views
+
+$(PARTITION_CTS_VIEWS)/fec_partition.lef $(PARTITION_CTS_VIEWS)/fec_partition_slow.lib &: $(call stamp,flow/partition/views.tcl) $(PARTITION_COMMON) $(PARTITION_SDC) $(PARTITION_BUILD)/cts.odb
+	$(call run_stage,VIEW_STAGE=cts VIEW_CORNER=slow $(OPENROAD) -no_init -exit flow/partition/views.tcl,cts_views_slow)
+
+$(PARTITION_CTS_VIEWS)/fec_partition_%.lib: $(call stamp,flow/partition/views.tcl) $(PARTITION_COMMON) $(PARTITION_SDC) $(PARTITION_BUILD)/cts.odb
+	$(call run_stage,VIEW_STAGE=cts VIEW_CORNER=$* $(OPENROAD) -no_init -exit flow/partition/views.tcl,cts_views_$*)
 
 # The same check given wrong settings must fail, and name both faults
 partition-check-fault: $(PARTITION_BUILD)/placed.odb

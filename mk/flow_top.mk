@@ -16,14 +16,15 @@ TOP_PARTITION_VIEWS_ALL := $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB_SLOW) $(TOP_
 
 TOP_PARTITION_GDS      := $(TOP_PARTITION_VIEWS)/fec_partition.gds
 
-# Views that the top is built on up to its third ECO pass: the placed
-# partition's, whose ideal clock carries the partition SDC's latency budget
-# (210 to 250 ps) in place of the tree. The top's build then runs beside the
-# partition's route, not after it; the third pass (flavour swaps on the
-# final views), the final stage, the stream-out and sign-off read the routed
-# partition's views. The abstract does not depend on the route (views.tcl),
-# and the third pass stops if the two abstracts differ.
-TOP_IMPL_VIEWS         ?= $(TOP_PARTITION_VIEWS)/placed_views
+# Views that the top is built on up to its third ECO pass: the partition's
+# built tree on placement parasitics (its register mean read 271.5 ps at
+# SS against the SDC's budget of 210 to 250 ps, so the budget alone would
+# misplace every boundary path by some 30 ps). The top's build then runs
+# beside the partition's route, not after it; the third pass (flavour swaps
+# on the final views), the final stage, the stream-out and sign-off read the
+# routed partition's views. The abstract does not depend on the route
+# (views.tcl), and the third pass stops if the two abstracts differ.
+TOP_IMPL_VIEWS         ?= $(TOP_PARTITION_VIEWS)/cts_views
 TOP_IMPL_LEF           := $(TOP_IMPL_VIEWS)/fec_partition.lef
 TOP_IMPL_LIB_SLOW      := $(TOP_IMPL_VIEWS)/fec_partition_slow.lib
 TOP_IMPL_LIB_FAST      := $(TOP_IMPL_VIEWS)/fec_partition_fast.lib
@@ -76,7 +77,7 @@ $(TOP_BUILD)/4_1_scan.odb: $(call stamp,flow/top/scan_chains.tcl) $(TOP_COMMON) 
 	$(call top_stage,$(IMPL) $(OPENROAD) -no_init -exit flow/top/scan_chains.tcl,4_1_scan)
 
 # The tree and every stage after it follow the partition's timing views
-# (the placed partition's budgeted views up to the third ECO pass)
+# (the partition's tree views up to the third ECO pass)
 $(TOP_BUILD)/4_2_cts.odb: $(call stamp,flow/top/cts.tcl flow/common/clock.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_IMPL_VIEWS_ALL) $(TOP_BUILD)/4_1_scan.odb
 	$(call top_stage,$(IMPL) $(OPENROAD) -no_init -exit flow/top/cts.tcl,4_2_cts)
 
@@ -90,8 +91,8 @@ $(TOP_BUILD)/5_groute.odb: $(call stamp,flow/top/groute.tcl flow/top/images.tcl 
 $(TOP_BUILD)/5_route.odb: $(call stamp,flow/top/droute.tcl) $(TOP_COMMON) $(TOP_BUILD)/5_groute.odb
 	$(call top_stage,DROUTE_STAGE=5_route FLOW_THREADS=4 DROUTE_END_ITER=8 $(IMPL) $(OPENROAD) -no_init -exit flow/top/droute.tcl,5_route)
 
-# Timing repair on the routed database, extracted, on the placed
-# partition's budgeted views (first pass); the first pass's design read again on the partition's
+# Timing repair on the routed database, extracted, on the partition's
+# tree views (first pass); the first pass's design read again on the partition's
 # abstract with its grid built again (regrid.tcl) and routed again whole
 # (reroute.tcl, then droute.tcl); a second repair on that route; its design
 # routed again whole in detail (droute.tcl); a third pass of flavour swaps

@@ -2,18 +2,17 @@
 # eco.tcl : procedures of the ECO stage on a routed database, both levels
 # ============================================================================
 #
-# A round: read the routed database, extract, write and read the SPEF (the
-# timer sees extracted parasitics only through a SPEF), note the cells
-# (eco_cells), start an incremental global route, repair, lock the cells
-# that did not change around detailed_placement (eco_legalize), unroute the
-# nets of changed cells and of the cells beside them (eco_unroute), end the
-# incremental global route and hand the unrouted nets with their guides to
-# the scratch route (eco_handoff). The detailed router, started on a routed
-# database, routes every net again (the partition's first ECO stood at
-# 592,143 violations at 40% of its second pass, the top's at 705,224 at 20%
-# of its first with the kept nets' guides removed); eco_route.py routes the
-# unrouted nets alone, every other wire held as a special wire, and
-# def_splice.py puts their wiring into the ECO's DEF.
+# A pass: read the routed database and the SPEF of its own extraction
+# session, note the cells (eco_cells), start an incremental global route,
+# repair, lock the cells that did not change around detailed_placement
+# (eco_legalize), unroute the nets of changed cells (eco_unroute), end the
+# incremental global route and write the database with every guide
+# (eco_handoff), whose design the level's detailed route then routes again
+# whole. The detailed router, started on a routed database, routes every net
+# again (the partition's first ECO stood at 592,143 violations at 40% of its
+# second pass), and a route of the changed nets alone with every other wire
+# held as a special wire missed corner-spacing and end-of-line rules
+# against the held wires (flow/common/README.rst, section 3).
 
 # Master of every instance, by name
 proc eco_cells {block} {
@@ -143,7 +142,7 @@ proc eco_guides_cover {net margin} {
     return 1
 }
 
-# Files for the scratch route: the database and its DEF, the unrouted
+# Files for the whole route: the database and its DEF, the unrouted
 # signal nets (names, one a line), their guides and the LEFs to read.
 # A database read from DEF (a second ECO pass) has no guides, the
 # incremental global route gives guides only to the nets that it routes
@@ -214,7 +213,7 @@ proc eco_handoff {block stem lefs top_layer} {
 }
 
 # Nets that the detailed router's violation report names (supplies aside)
-# lose their wires, so that the scratch route takes them again.
+# lose their wires, so that the next route takes them again.
 # Returns the number of nets unrouted.
 proc eco_unroute_violations {block report} {
     set file [open $report]

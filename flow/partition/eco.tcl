@@ -3,12 +3,12 @@
 # ============================================================================
 #
 # Repair and legalization on extracted parasitics; the changed cells' nets
-# are unrouted and handed to the scratch route (flow/common/eco_route.py,
-# def_splice.py, eco_load.tcl; see flow/common/eco.tcl).
+# are unrouted, and reroute.tcl routes the design again whole (see
+# flow/common/eco.tcl).
 #
 # ECO_PASS 1 reads droute.odb and hands off eco_placed.*, whose design
 # reroute.tcl routes again whole (eco_routed.odb); ECO_PASS 2 reads that
-# route and hands off eco2_placed.* to the scratch route. The first pass
+# route and hands off eco2_placed.*, routed again whole as well. The first pass
 # repairs with parasitics estimated for the nets that it makes, so a second
 # pass repairs again on the extracted parasitics of all: after the first,
 # sign-off read setup -38.9 ps on 26 endpoints (through two of the first
@@ -16,7 +16,8 @@
 # reroute.tcl (REROUTE_PASS 2) routes the second pass's design again whole
 # (eco2_routed.odb), and ECO_PASS 3 reads that route's extracted parasitics
 # and changes only threshold-voltage flavours (eco_vt_swap), so that no
-# wire changes: it writes eco3.odb for finish.tcl.
+# wire changes: it writes eco3.odb for finish.tcl. By default make takes
+# the first detailed route straight to the third pass (PARTITION_LAST_ROUTE).
 set eco_pass 1
 if {[info exists ::env(ECO_PASS)]} {
     set eco_pass $::env(ECO_PASS)
@@ -36,11 +37,7 @@ source flow/partition/settings.tcl
 source flow/partition/settings_backend.tcl
 set_thread_count $flow_threads
 
-# Only the changed cells' nets are routed again; the scratch route's next
-# round takes the held nets that its violations name (eco_rounds.py). With
-# the nets of the cells within 0.5 um as well, the partition's first scratch
-# route had 13,263 nets to route (1,022 changed cells, 8,170 beside them)
-# and stood at 6 violations from its 11th to its 21st pass (stopped).
+# Only the changed cells' nets are unrouted, not their neighbours'
 set eco_neighbour_reach_um none
 # Longest wire that repair_design leaves without a buffer. The placement's
 # buffers drove nets of 100 um on M2 and M3 (net5373 from x = 154 um to

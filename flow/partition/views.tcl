@@ -8,16 +8,18 @@ source flow/common/kit.tcl
 source flow/partition/settings.tcl
 set_thread_count 4
 
-# Views of the routed partition, or of the placed one (VIEW_STAGE=placed),
-# which lets the top's constraints be checked before the partition is routed
+# Views of the routed partition, of the placed one (VIEW_STAGE=placed),
+# which lets the top's constraints be checked before the partition is
+# routed, or of the built tree on placement parasitics (VIEW_STAGE=cts),
+# which the top is built on while the partition is routed
 set corner $::env(VIEW_CORNER)
 set stage final
 if {[info exists ::env(VIEW_STAGE)]} {
     set stage $::env(VIEW_STAGE)
 }
 set view_dir $build_dir
-if {$stage eq "placed"} {
-    set view_dir $build_dir/placed_views
+if {$stage in {placed cts}} {
+    set view_dir $build_dir/${stage}_views
     file mkdir $view_dir
 }
 set source_db $build_dir/$stage.odb
@@ -36,6 +38,13 @@ if {$stage eq "placed"} {
     read_sdc_strict $func_sdc
     set_kit_routing $min_routing_layer $max_routing_layer $min_clock_layer
     estimate_parasitics -placement
+} elseif {$stage eq "cts"} {
+    set ::clock_tree_built 1
+    read_sdc_strict $func_sdc
+    set_propagated_clock [all_clocks]
+    set_kit_routing $min_routing_layer $max_routing_layer $min_clock_layer
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
 } else {
     set ::clock_tree_built 1
     read_sdc_strict $func_sdc
@@ -44,6 +53,36 @@ if {$stage eq "placed"} {
 }
 
 write_timing_model -library_name fec_partition_$corner $view_dir/fec_partition_$corner.lib
+
+# The placed partition has no tree, so its clock tree paths read the clock
+# net's own delay (154.5 ps at SS). They are set to the SDC's latency
+# budget, which the data arcs already carry and the tree is built to.
+if {$stage eq "placed"} {
+    set common_sdc constraints/fec_partition.common.sdc
+    set sdc [open $common_sdc]
+    set sdc_text [read $sdc]
+    close $sdc
+    foreach bound {min max} {
+        if {![regexp "set_clock_latency -$bound (\\S+)" $sdc_text -> latency($bound)]} {
+            error "no -$bound latency budget in $common_sdc"
+        }
+    }
+    set model_file $view_dir/fec_partition_$corner.lib
+    set model [open $model_file]
+    set model_text [read $model]
+    close $model
+    foreach bound {min max} {
+        set pattern "(timing_type : ${bound}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\x7b\\s*values\\(\")\[0-9.\]+(\"\\);\\s*\\x7d\\s*cell_fall\\(scalar\\) \\x7b\\s*values\\(\")\[0-9.\]+"
+        set count [regsub $pattern $model_text "\\1$latency($bound)\\2$latency($bound)" model_text]
+        if {$count != 1} {
+            error "$count ${bound}_clock_tree_path groups in $model_file"
+        }
+    }
+    set model [open $model_file w]
+    puts -nonewline $model $model_text
+    close $model
+    puts "clock tree paths set to the latency budget: $latency(min) to $latency(max) ps"
+}
 
 if {$corner ne "slow"} {
     exit

@@ -2,10 +2,9 @@
 # eco.tcl : timing repair of the routed top on extracted parasitics
 # ============================================================================
 #
-# Repair and legalization on extracted parasitics; the changed cells' nets,
-# their neighbours' and those of the route's violations are unrouted and
-# handed to the scratch route (flow/common/eco_route.py, def_splice.py,
-# eco_load.tcl; see flow/common/eco.tcl).
+# Repair and legalization on extracted parasitics; the changed cells' nets
+# and those of the route's violations are unrouted, and the level's
+# detailed route routes the design again whole (see flow/common/eco.tcl).
 #
 # ECO_PASS 1 reads the detailed route (5_route.odb) and hands off
 # 5_eco_placed.*, whose design is routed again whole (regrid.tcl,
@@ -30,11 +29,7 @@ if {[info exists ::env(FLOW_THREADS)]} {
 }
 set_thread_count $flow_threads
 
-# Only the changed cells' nets are routed again; the scratch route's next
-# round takes the held nets that its violations name (eco_rounds.py). With
-# the nets of the cells within 0.5 um as well, the partition's first scratch
-# route had 13,263 nets to route (1,022 changed cells, 8,170 beside them)
-# and stood at 6 violations from its 11th to its 21st pass (stopped).
+# Only the changed cells' nets are unrouted, not their neighbours'
 set eco_neighbour_reach_um none
 # Longest wire that repair_design leaves without a buffer. In the routed
 # top (5_route.odb) 531 signal nets have over 150 um of wire, the port
@@ -105,9 +100,7 @@ set_global_routing_layer_adjustment M8 1.0
 # No incremental global route here: with the band's overflow its end ran
 # over 40 minutes in maze routing with the default 50 congestion iterations,
 # and over 17 with 5 (both stopped). A global route of the whole design
-# after the repair gives the unrouted nets their guides; with the box of
-# their pins as guide instead (3,771 of 3,906 nets), the scratch route's
-# first pass stood at 80,378 violations at 20% after 13 minutes (stopped).
+# after the repair (reroute.tcl) gives the unrouted nets their guides.
 set before [eco_cells $block]
 repair_design -max_wire_length $eco_max_wire_um
 # Nets still over slew on extracted parasitics, which repair_design leaves
@@ -138,7 +131,7 @@ if {[count_open_supply_pins] > 0} {
     error "supply pins without a net"
 }
 
-# Hand-off to the scratch route (flow/common/eco_route.py)
+# Hand-off to the whole route
 lassign [eco_handoff $block $out_dir/$eco_output \
     [concat [list $kit_tech_lef] $kit_cell_lefs [list $kit_sram_lef $partition_lef]] M7] routed_again boxed
 puts "ECO: $routed_again nets to route, $boxed of them with guides of their pins' box"

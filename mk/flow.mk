@@ -76,8 +76,11 @@ $(PARTITION_BUILD)/cts.odb: $(call stamp,flow/partition/cts_repair.tcl) $(PARTIT
 $(PARTITION_BUILD)/groute.odb: $(call stamp,flow/partition/groute.tcl) $(PARTITION_BACK) $(PARTITION_SDC) $(PARTITION_BUILD)/cts.odb
 	$(call run_stage,$(OPENROAD) -no_init -exit flow/partition/groute.tcl,groute)
 
+# Threads pinned, since the route repeats exactly only at a fixed count
+DROUTE_THREADS := 11
+
 $(PARTITION_BUILD)/droute.odb: $(call stamp,flow/partition/droute.tcl) $(PARTITION_BACK) $(PARTITION_BUILD)/groute.odb
-	$(call run_stage,$(OPENROAD) -no_init -exit flow/partition/droute.tcl,droute)
+	$(call run_stage,FLOW_THREADS=$(DROUTE_THREADS) $(OPENROAD) -no_init -exit flow/partition/droute.tcl,droute)
 
 # ECO: a first repair on the routed database, the whole design routed
 # again, a second repair on that route, the whole design routed again, and
@@ -91,9 +94,8 @@ $(PARTITION_BUILD)/eco_placed.odb $(PARTITION_BUILD)/eco_placed.def &: $(call st
 
 # The first pass's design routed again whole (flow/partition/reroute.tcl):
 # a route of its nets alone with the other wires held had left 681
-# violations in sign-off's routing check. The thread count is pinned, since
-# the route repeats exactly only at a fixed one.
-REROUTE_THREADS := 11
+# violations in sign-off's routing check. Threads as the detailed route.
+REROUTE_THREADS := $(DROUTE_THREADS)
 
 $(PARTITION_BUILD)/eco_routed.odb: $(call stamp,flow/partition/reroute.tcl flow/common/eco.tcl) $(PARTITION_BACK) $(PARTITION_BUILD)/eco_placed.odb
 	$(call run_stage,FLOW_THREADS=$(REROUTE_THREADS) $(OPENROAD) -no_init -exit flow/partition/reroute.tcl,reroute)

@@ -22,22 +22,48 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # Chain lengths are counted in the partition's own database, from each
 # scan_in port along SI and QN to its scan_out port. Buffers and hold cells
-# on the way count as wire.
-proc next_scan_stage {net} {
+# on the way count as wire. A QN net also feeds functional logic, and a
+# wire buffer from placement can stand between QN and the next SI, so each
+# one-input, one-output cell on the net is tried until one leads to an SI
+# pin or to a scan_out port.
+proc next_scan_stage {net {depth 0}} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+            return [list flop [$iterm getInst]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[string match "scan_out*" [$bterm getName]]} {
+            return [list end $net]
+        }
+    }
+    if {$depth >= 8} {
+        return [list end $net]
+    }
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-            return [list flop $inst]
-        }
+        set inputs 0
         set outputs {}
         foreach pin [$inst getITerms] {
+            if {[$pin getSigType] ne "SIGNAL"} continue
             if {[$pin isOutputSignal]} {
                 lappend outputs $pin
+            } elseif {[$pin isInputSignal]} {
+                incr inputs
             }
         }
-        if {[llength $outputs] == 1 && [$inst findITerm SI] eq "NULL"} {
-            return [next_scan_stage [[lindex $outputs 0] getNet]]
+        if {$inputs != 1 || [llength $outputs] != 1} continue
+        set next [[lindex $outputs 0] getNet]
+        if {$next eq "NULL"} continue
+        set found [next_scan_stage $next [expr {$depth + 1}]]
+        if {[lindex $found 0] eq "flop"} {
+            return $found
+        }
+        foreach bterm [[lindex $found 1] getBTerms] {
+            if {[string match "scan_out*" [$bterm getName]]} {
+                return $found
+            }
         }
     }
     return [list end $net]

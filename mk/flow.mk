@@ -17,7 +17,8 @@ PARTITION_BACK   := $(PARTITION_COMMON) $(call stamp,flow/partition/settings_bac
 
 .PHONY: partition-synth partition-scan partition-floorplan partition-pdn partition-global \
         partition-place partition-early partition-check partition-cts partition-groute \
-        partition-droute partition-eco partition-final partition-gds partition-views partition-placed-views
+        partition-droute partition-eco partition-final partition-gds partition-views partition-placed-views \
+        partition-cts-views
 
 partition-synth:     $(PARTITION_BUILD)/synth.v
 partition-scan:      $(PARTITION_BUILD)/scan.odb
@@ -178,6 +179,7 @@ $(PARTITION_PLACED_VIEWS)/fec_partition_%.lib: $(call stamp,flow/partition/views
 # Views of the built tree on placement parasitics, which the top is built
 # on up to its third ECO pass (flow_top.mk)
 PARTITION_CTS_VIEWS := $(PARTITION_BUILD)/cts_views
+partition-cts-views: $(PARTITION_CTS_VIEWS)/fec_partition.lef $(PARTITION_CTS_VIEWS)/fec_partition_fast.lib
 
 $(PARTITION_CTS_VIEWS)/fec_partition.lef $(PARTITION_CTS_VIEWS)/fec_partition_slow.lib &: $(call stamp,flow/partition/views.tcl) $(PARTITION_COMMON) $(PARTITION_SDC) $(PARTITION_BUILD)/cts.odb
 	$(call run_stage,VIEW_STAGE=cts VIEW_CORNER=slow $(OPENROAD) -no_init -exit flow/partition/views.tcl,cts_views_slow)

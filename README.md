@@ -302,9 +302,10 @@ targets:
 | `make partition-cts`, `-groute`, `-droute`, `-final`, `-gds` | the partition's back-end stages, each from the one before (`DROUTE_END_ITER` bounds the detailed route's passes, `FLOW_THREADS` sets the threads) |
 | `make partition-views` | abstract LEF and one Liberty view per corner of the routed partition |
 | `make partition-placed-views` | the same of the placed partition, for the top's constraint check in CI |
-| `make partition-eco`, `make top-eco` | a first repair on extracted parasitics, the whole design routed again by the detailed router (`reroute.tcl`), a second repair on that route, then a scratch detailed route of the second pass's nets alone with every other wire held, in rounds, spliced into the repaired database, then rounds of rule check and route again (three at the top, after a round for nets left on M8; two at the partition; each with a last round for the nets of signal shorts; `flow/common/README.rst`, section 3) |
-| `make top-place`, `make top-groute`, `make top-droute`, `make top-final` | the same for `bearberry_fec` with the partition's views; `top-final` streams the GDS with the partition's layout |
-| `make signoff` | both levels to GDS and views, `signoff` on each level, the scan shift simulation and the own checks (`SIGNOFF_RECORD=--record` writes `runs/signoff.csv`) |
+| `make partition-eco`, `make top-eco` | the ECO stage (`flow/common/README.rst`, section 3): at the partition, flavour swaps alone on the first detailed route's extracted parasitics (`PARTITION_LAST_ROUTE=eco2_routed` gives the chain of two repairs, each routed again whole, before the swaps); at the top, a repair, the design routed again whole, a second repair, routed again whole, then the swaps on the partition's final views |
+| `make partition-cts-views` | timing views of the partition's built tree on placement parasitics, on which the top is built up to its last ECO pass |
+| `make top-place`, `make top-groute`, `make top-droute`, `make top-final` | the same for `bearberry_fec`; `top-final` streams the GDS with the partition's layout |
+| `make signoff` | both levels to GDS and views, `signoff` on each level, the scan shift simulation and the own checks (`SIGNOFF_RECORD=--record` writes `runs/signoff.csv`); with `-j2` the top is built beside the partition's detailed route |
 | `make scan-sim` | scan shift simulation through every chain of both levels' final netlists |
 | `make own-checks` | flat timing, insertion table, skew, utilization, hold-cell area and SLVT share |
 | `make own-checks-fault`, `make scan-sim-fault` | each own check on a bad input, which must fail |

@@ -24,14 +24,18 @@ SCAN_TOP_LEVEL       := design.json signoff/bearberry_fec.limits.toml
 scan-sim: scan-sim-partition scan-sim-top
 
 # Netlists
-# The final netlists by default. SCAN_PARTITION_DB or SCAN_TOP_DB names an earlier database
-# instead (make scan-sim-partition SCAN_PARTITION_DB=build/partition_flow/placed.odb), whose
-# netlist is then written here.
+# The final netlists by default, read where they lie and never named as prerequisites, so that
+# the simulation never starts a flow stage. SCAN_PARTITION_DB or SCAN_TOP_DB names an earlier
+# database instead (make scan-sim-partition SCAN_PARTITION_DB=build/partition_flow/placed.odb),
+# whose netlist is then written here.
 SCAN_PARTITION_NETLIST := $(PARTITION_BUILD)/final.v
 SCAN_TOP_NETLIST       := $(TOP_BUILD)/6_final.v
+SCAN_PARTITION_WRITTEN :=
+SCAN_TOP_WRITTEN       :=
 
 ifdef SCAN_PARTITION_DB
 SCAN_PARTITION_NETLIST := $(SCAN_SIM_DIR)/netlists/fec_partition.v
+SCAN_PARTITION_WRITTEN := $(SCAN_PARTITION_NETLIST)
 $(SCAN_PARTITION_NETLIST): $(SCAN_PARTITION_DB) tests/scan/write_netlist.tcl
 	mkdir -p $(dir $@)
 	SCAN_DB=$(SCAN_PARTITION_DB) SCAN_NETLIST=$@ $(OPENROAD) -no_init -exit tests/scan/write_netlist.tcl \
@@ -40,6 +44,7 @@ endif
 
 ifdef SCAN_TOP_DB
 SCAN_TOP_NETLIST := $(SCAN_SIM_DIR)/netlists/bearberry_fec.v
+SCAN_TOP_WRITTEN := $(SCAN_TOP_NETLIST)
 $(SCAN_TOP_NETLIST): $(SCAN_TOP_DB) tests/scan/write_netlist.tcl
 	mkdir -p $(dir $@)
 	SCAN_DB=$(SCAN_TOP_DB) SCAN_NETLIST=$@ $(OPENROAD) -no_init -exit tests/scan/write_netlist.tcl \
@@ -52,11 +57,16 @@ $(SCAN_CELL_MODELS): tests/scan/cell_models.tcl flow/common/kit.tcl $(KIT_LIB_DI
 	$(YOSYS) -q -l $(SCAN_SIM_DIR)/cells.log -c tests/scan/cell_models.tcl > /dev/null
 
 # Each level on its own
-scan-sim-partition: $(SCAN_CELL_MODELS) $(SCAN_PARTITION_NETLIST) $(SCAN_SOURCES)
+scan_netlist_present = test -f $(1) || { echo "SCAN SIM FAIL: no netlist $(1)"; exit 1; }
+
+scan-sim-partition: $(SCAN_CELL_MODELS) $(SCAN_PARTITION_WRITTEN) $(SCAN_SOURCES)
+	$(call scan_netlist_present,$(SCAN_PARTITION_NETLIST))
 	tests/scan/run.sh $(SCAN_SIM_DIR)/partition $(SCAN_PARTITION_LEVEL) \
 	    $(SCAN_PARTITION_NETLIST)
 
-scan-sim-top: $(SCAN_CELL_MODELS) $(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST) $(SCAN_SOURCES)
+scan-sim-top: $(SCAN_CELL_MODELS) $(SCAN_TOP_WRITTEN) $(SCAN_PARTITION_WRITTEN) $(SCAN_SOURCES)
+	$(call scan_netlist_present,$(SCAN_TOP_NETLIST))
+	$(call scan_netlist_present,$(SCAN_PARTITION_NETLIST))
 	tests/scan/run.sh $(SCAN_SIM_DIR)/top $(SCAN_TOP_LEVEL) \
 	    $(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST)
 

@@ -306,6 +306,7 @@ targets:
 | `make partition-cts-views` | timing views of the partition's built tree on placement parasitics, on which the top is built up to its last ECO pass |
 | `make top-place`, `make top-groute`, `make top-droute`, `make top-final` | the same for `bearberry_fec`; `top-final` streams the GDS with the partition's layout |
 | `make signoff` | both levels to GDS and views, `signoff` on each level, the scan shift simulation and the own checks (`SIGNOFF_RECORD=--record` writes `runs/signoff.csv`); with `-j2` the top is built beside the partition's detailed route |
+| `make handoff` | hand-off views of both levels in `build/handoff` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) with their checksums |
 | `make scan-sim` | scan shift simulation through every chain of both levels' final netlists |
 | `make own-checks` | flat timing, insertion table, skew, utilization, hold-cell area and SLVT share |
 | `make own-checks-fault`, `make scan-sim-fault` | each own check on a bad input, which must fail |

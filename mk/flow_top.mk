@@ -126,13 +126,18 @@ $(TOP_BUILD)/5_eco2_placed.odb $(TOP_BUILD)/5_eco2_placed.def &: $(call stamp,fl
 $(TOP_BUILD)/5_eco2_routed.odb: $(call stamp,flow/top/droute.tcl flow/common/eco.tcl) $(TOP_COMMON) $(TOP_BUILD)/5_eco2_placed.odb
 	$(call top_stage,DROUTE_STAGE=5_eco2_routed FLOW_THREADS=4 DROUTE_END_ITER=8 $(IMPL) $(OPENROAD) -no_init -exit flow/top/droute.tcl,5_eco2_routed)
 
-$(TOP_BUILD)/5_eco3_input.spef: $(call stamp,flow/common/eco_extract.tcl) $(TOP_BUILD)/5_eco2_routed.odb
-	$(call top_stage,ECO_EXTRACT_DB=$(TOP_BUILD)/5_eco2_routed.odb ECO_EXTRACT_SPEF=$@ \
+# TOP_LAST_ROUTE names the route that the third pass reads: the whole
+# route of the second pass's design, or 5_rerouted, which leaves out the
+# second pass and its route (about 45 minutes).
+TOP_LAST_ROUTE ?= 5_eco2_routed
+
+$(TOP_BUILD)/5_eco3_input.spef: $(call stamp,flow/common/eco_extract.tcl) $(TOP_BUILD)/$(TOP_LAST_ROUTE).odb
+	$(call top_stage,ECO_EXTRACT_DB=$(TOP_BUILD)/$(TOP_LAST_ROUTE).odb ECO_EXTRACT_SPEF=$@ \
 	    $(OPENROAD) -no_init -exit flow/common/eco_extract.tcl,5_eco3_extract)
 
 $(TOP_BUILD)/5_eco3.odb: $(call stamp,flow/top/eco.tcl flow/common/eco.tcl flow/common/hold.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_VIEWS_ALL) $(TOP_IMPL_LEF) $(TOP_BUILD)/5_eco3_input.spef
 	cmp $(TOP_IMPL_LEF) $(TOP_PARTITION_LEF)
-	$(call top_stage,ECO_PASS=3 $(OPENROAD) -no_init -exit flow/top/eco.tcl,5_eco3)
+	$(call top_stage,ECO_PASS=3 ECO_LAST_ROUTE=$(TOP_LAST_ROUTE) $(OPENROAD) -no_init -exit flow/top/eco.tcl,5_eco3)
 
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef &: $(call stamp,flow/top/finish.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_BUILD)/5_eco3.odb
 	$(call top_stage,$(OPENROAD) -no_init -exit flow/top/finish.tcl,6_final)

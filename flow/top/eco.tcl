@@ -17,6 +17,10 @@ if {[info exists ::env(ECO_PASS)]} {
     set eco_pass $::env(ECO_PASS)
 }
 set eco_input  [dict get {1 5_route 2 5_rerouted 3 5_eco2_routed} $eco_pass]
+# The third pass reads the route that make names (TOP_LAST_ROUTE)
+if {$eco_pass == 3 && [info exists ::env(ECO_LAST_ROUTE)]} {
+    set eco_input $::env(ECO_LAST_ROUTE)
+}
 set eco_output [dict get {1 5_eco_placed 2 5_eco2_placed 3 5_eco3} $eco_pass]
 
 source flow/top/views.tcl

@@ -244,7 +244,10 @@ for {set chain 0} {$chain < $top_chains} {incr chain} {
 }
 
 estimate_parasitics -placement
-repair_design
+# The wire bound of the placement: without it the net from scan_in[3]'s
+# buffer to u_partition1/scan_in[2] read -393.4 ps at global route, and the
+# route's setup repair did not end its first iteration in 30 minutes
+repair_design -max_wire_length 100
 
 set displacement {27 40}
 detailed_placement -max_displacement $displacement

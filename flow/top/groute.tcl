@@ -56,19 +56,16 @@ timing_summary "global route" $report
 # Incremental repair
 # ----------------------------------------------------------------------------
 
-# The repairs run between the incremental markers. Outside them, every
+# The repair runs between the incremental markers. Outside them, every
 # buffer that repair_design added rerouted the whole grid's congestion
 # (GlobalRouter::updateDirtyRoutes), and the first 30 minutes did not
-# finish one pass. Buffers on long nets stay: in the partition, removing
-# them cost 300 ps.
-# Setup is repaired in functional mode, with scan_en held at 0: shift runs
-# at 10 ns, and with scan_en free the repair stayed over 30 minutes in its
-# first iteration on u_partition1/scan_in[2] (-393.4 ps), fed from the
-# west-edge scan_in port across the die.
+# finish one pass.
+
+# No setup repair here: on global-route parasitics it did not end its first
+# iteration in 30 minutes with scan_en free (u_partition1/scan_in[2],
+# -393.4 ps) nor in 12 with it held (22 endpoints, -43.8 ps). The first ECO
+# pass repairs setup on extracted parasitics.
 global_route -start_incremental
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 10 -skip_buffer_removal
-unset_case_analysis [get_ports scan_en]
 
 # Hold is repaired on placement parasitics. On global-route parasitics each
 # delay cell rerouted its nets and recounted the overflow of the whole grid

@@ -640,3 +640,95 @@ detailed routes (about 6 h at the partition) and was not run.
 * The tree's root buffer under every clock gate costs area and insertion.
 * The placement's ``repair_design`` has no wire-length bound, so the ECO
   buffers hundreds of long wires on the routed database.
+
+13. Rebuild on one detailed route
+=================================
+
+The build was lost with the machine, and the chain of section 10 takes
+three whole detailed routes of about 3 hours each (partition_droute_2,
+partition_reroute_1 and _2), more than one session. The partition was
+therefore built again from synthesis with three changes, all from earlier
+findings.
+
+* ``place.tcl`` runs ``repair_design -max_wire_length 50``, the bound of
+  the ECO passes. Placement buffered 652 nets with 742 buffers, where the
+  first ECO pass on the routed database had buffered 659 long wires before.
+* make takes the first detailed route straight to the third ECO pass of
+  flavour swaps (``PARTITION_LAST_ROUTE``, default ``droute``), which now
+  also swaps slower flavours onto hold paths (``eco_vt_hold``). The whole
+  chain stays available with ``PARTITION_LAST_ROUTE=eco2_routed``.
+* The detailed route runs on 11 threads, as the reroutes did.
+
+The stages up to the detailed route are listed in the following table
+(SS, scan_en free as the flow leaves it).
+
+==============  ========  ==================================================
+Stage           Time      Result
+==============  ========  ==================================================
+synth           111 s
+global_place    405 s
+place           80 s      742 wire buffers in 652 nets; setup +21.5 ps,
+                          hold -41.9 ps before the tree; 61% of the core
+cts             65 s      register mean 268.1 ps; 612 gated groups with
+                          means of 259.0 to 283.0 ps
+cts_repair      347 s     setup +24.7 ps, hold +4.3 ps; 3,905 hold cells
+                          (4.7% of cell area); SRAM clock pins 31.2 and
+                          34.4 ps before the register mean
+groute          437 s     setup -122.8 ps and hold -14.3 ps after the route,
+                          -39.4 ps and -11.0 ps after repair (243 hold
+                          cells, 45 buffers, 265 cells resized)
+==============  ========  ==================================================
+
+The first attempt of the same stages read -61.5 ps and -19.3 ps after the
+global route's repair. The tree stage read the same, but the clock tree's
+repair differed by up to 0.2 ps in the arrivals of its views, and the global
+route's repair took a different course from there. The run is repeatable
+only to that extent.
+
+The detailed route (partition_droute_3, 11 threads) ended with no
+violation after 8 passes in 2 hours 15 minutes (8,100 s, 20.5 GB at its
+peak); its passes read 25,109, 6,040, 4,404, 253, 49, 6, 6 and 0
+violations. The third ECO pass (partition_eco_12, 64 s) read the route's
+extracted parasitics and swapped flavours alone::
+
+    routed, extracted:     setup -31.35 ps, hold -7.61 ps, TNS -377.11 ps
+    eco_vt_swap: 204 swaps kept, SL share 23.2%
+    eco_vt_hold: 32 swaps kept
+    swapped, as routed:    setup +9.38 ps, hold +0.67 ps, TNS 0
+
+Every stage from synthesis to the views and the stream-out took 9,915 s
+(2 h 45 min) in all, against about 10 hours for the chain of section 10.
+
+The swaps leave the slew misses of the route. The pass's timer, with its
+limit 10% under the libraries' 320 ps, listed 358 pins over, the worst at
+529 ps. They lie on nets of OAI22x1 drivers with two loads over 30 to 47 um
+(``_13586_`` from ``_46723_``, 1.6 x 46.2 um), which the placement's
+50 um bound leaves unbuffered and which met the slew limit on placement
+parasitics. The first ECO pass of the longer chain buffered such nets on
+the routed database. A slew margin in the placement's ``repair_design``,
+or a slew repair on the global route's parasitics, is the next change.
+
+The worst path after the global route is the one of section 11: a lane 0
+output-state select register on the ungated tree, behind five delay
+buffers in series (``delaybuf_7`` to ``delaybuf_11``, about 23 ps each),
+launches at 278 ps, and the result register behind lane 0's result clock
+gate captures at about 244 ps. At the tree stage, on placement parasitics,
+the 612 gated groups lie within 259 to 283 ps and the register mean at
+268.1 ps, so the gap opens with the global route's parasitics. A padding
+step at the tree stage, which put delay buffers ahead of each gate whose
+registers' mean lay more than 15 ps before the register mean, placed none
+for that reason and was not kept.
+
+Sign-off on the result (``signoff run signoff/fec_partition.toml -j 8
+--record``, partition_signoff_13, 9 minutes) passed 26 checks, routing,
+DRC, LVS, slack, clocks, IR drop and power (27.9 mW) among them, and failed
+on electrical alone::
+
+    FAIL  electrical   7 of 13 items passed, 116 s
+          fail slew/func/SS: 63 pins over; worst _47165_/B1 0.5286 ns (at most 0.32)
+          fail slew/func/TT: 27 pins over; worst _47165_/B1 0.4443 ns (at most 0.32)
+          fail slew/func/FF: 10 pins over; worst _47165_/B1 0.4063 ns (at most 0.32)
+    SIGNOFF FAIL fec_partition (not signed off): 26 passed; failed: electrical
+
+Setup slack read +34.4 ps and hold +0.4 ps over 42,067 endpoints. The
+electrical miss has a pending row.

@@ -90,3 +90,13 @@ top_eco_4,bearberry_fec,eco,14.7,0,6.0,,,,2026-12-22,61a1049
 top_reroute_3,bearberry_fec,reroute,,,,,0,,2026-12-22,61a1049
 partition_signoff_12,fec_partition,signoff,9.8,,0.5,,0,8392,2026-12-22,61a1049
 top_final_7,bearberry_fec,final,5.0,0,3.3,,0,,2026-12-22,61a1049
+partition_groute_3,fec_partition,groute,-39.4,-622.5,-11.0,,,,2026-12-22,bc68de6
+partition_droute_3,fec_partition,droute,,,,,0,,2026-12-22,bc68de6
+partition_eco_12,fec_partition,eco,9.4,0,0.7,,0,,2026-12-22,bc68de6
+partition_final_7,fec_partition,final,34.4,0,0.7,,,,2026-12-22,bc68de6
+partition_signoff_13,fec_partition,signoff,34.4,,0.4,,0,8408,2026-12-22,bc68de6
+partition_signoff_14,fec_partition,signoff,34.4,,0.4,,0,8408,2026-12-22,bc68de6
+top_cts_3,bearberry_fec,cts,,,,,,,2026-12-22,bc68de6
+top_repair_4,bearberry_fec,repair,16.3,0.0,7.0,,,,2026-12-22,bc68de6
+top_groute_6,bearberry_fec,groute,-393.4,-37007.6,-51.5,59,,,2026-12-22,bc68de6
+top_groute_7,bearberry_fec,groute,-525.8,-118613.9,-57.5,91,,,2026-12-22,0a58cca

@@ -15,15 +15,15 @@ bearberry_fec,timed_endpoints,36146
 bearberry_fec,wire_length_um,648418
 fec_partition,bench_circulant_rate,0.8169
 fec_partition,bench_layer_turnaround,13
-fec_partition,cell_area_um2,8392.38
+fec_partition,cell_area_um2,8408.42
 fec_partition,core_area_um2,16736.2
 fec_partition,die_area_um2,17365.8
 fec_partition,excepted_endpoints,0
 fec_partition,exceptions,1
-fec_partition,hold_slack_ns,0.000526
+fec_partition,hold_slack_ns,0.000401
 fec_partition,period_ns,1.176
-fec_partition,power_mw,27.7964
-fec_partition,setup_slack_ns,0.009765
+fec_partition,power_mw,27.926
+fec_partition,setup_slack_ns,0.034426
 fec_partition,synth_cells,45275
 fec_partition,timed_endpoints,42067
-fec_partition,wire_length_um,354812
+fec_partition,wire_length_um,358149

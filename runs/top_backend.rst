@@ -636,3 +636,57 @@ five minutes and run again with the netlists held (``make -o``). The first
 pass's ``eco_placed.odb`` had been written again by the current script,
 whose first pass did not change; ``eco_routed.odb`` and every database
 after it were not touched.
+
+13. Rebuild on the partition's tree views
+=========================================
+
+The build was lost with the machine, and the top was built again from
+synthesis beside the partition's detailed route, on the partition's tree
+views (``cts_views``: the built tree on placement parasitics,
+``views.tcl`` with ``VIEW_STAGE=cts``). Their clock tree path reads 183.7
+to 239.6 ps at SS; the placed views' 0 to 154.5 ps is the unbuffered clock
+net's own delay, and those views now carry the SDC's latency budget (210 to
+250 ps) in its place. The last ECO pass, the stream-out and sign-off read
+the routed partition's views, and the last pass stops if the two abstracts
+differ (they do not depend on the route). The runs are listed in the
+following table.
+
+=============  ==============  ===========================================================
+Run            Stage           Result
+=============  ==============  ===========================================================
+top_place_5    placement       60 port buffers; ``repair_design -max_wire_length 100``
+                               put 1,692 buffers on 1,631 nets
+top_scan_2     scan            partition chains 1,945, 1,945, 1,945 and 1,946 flops; top
+                               chains of 4,676 and 4,677; 349 wire buffers on 333 nets
+top_cts_3      clock tree      partition pins 264.6 to 268.5 ps; band registers 487.7 to
+                               527.7 ps (mean 503.1), P0's 501.8 to 514.1, P3's 522.2 to
+                               548.6; LLR SRAM clock pins 32.0, 36.3, 42.8 and 46.6 ps
+                               before the band mean (two outside 30 to 40 ps)
+top_repair_4   repair          func setup +16.3 ps, hold +7.0 ps (SS), +4.5 ps (FF)
+top_groute_6   global route    overflow 59 (M6 44, M4 12, M2 3); setup -393.4 ps at
+                               ``u_partition1/scan_in[2]``; repair stopped after 30 min
+top_groute_7   global route    overflow 91 (M6 74, M4 17); repair in func mode stopped
+                               after 12 min at -43.8 ps (22 endpoints)
+top_groute_8   global route    no setup repair; 8 hold cells; the incremental route's end
+                               had run over 35 minutes at the session's stop
+=============  ==============  ===========================================================
+
+The partition chain walk of ``scan_chains.tcl`` first stopped on chain 0
+("ends at {}"): it followed the first one-input cell on a QN net, and with
+the placement's wire buffers that was a functional gate. It now tries each
+such cell until one reaches an SI pin or a ``scan_out`` port.
+
+The first global route put -393.4 ps on the net from ``scan_in[3]``'s
+buffer to ``u_partition1/scan_in[2]``, across the die, which the scan
+stage's ``repair_design`` had left without a wire bound, and the setup
+repair did not end its first iteration in 30 minutes. The scan stage now
+repairs with the 100 um bound. The second route read -525.8 ps with
+scan_en free and -43.8 ps in functional mode over 22 endpoints, and the
+repair in functional mode again stayed in its first iteration (12 minutes,
+stopped). The global route now repairs hold alone and leaves setup to the
+first ECO pass on extracted parasitics. In the third run the hold repair
+added 8 cells, and ``global_route -end_incremental`` then ran over 35
+minutes with 91 overflowing gcells and had not ended when the session
+stopped. The top has no detailed route, ECO, GDS or sign-off in this
+rebuild. The band's overflow, against DR-8's 0, is 59 to 91 gcells, where
+top_groute_5 had read 45.

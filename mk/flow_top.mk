@@ -126,10 +126,14 @@ $(TOP_BUILD)/5_eco2_placed.odb $(TOP_BUILD)/5_eco2_placed.def &: $(call stamp,fl
 $(TOP_BUILD)/5_eco2_routed.odb: $(call stamp,flow/top/droute.tcl flow/common/eco.tcl) $(TOP_COMMON) $(TOP_BUILD)/5_eco2_placed.odb
 	$(call top_stage,DROUTE_STAGE=5_eco2_routed FLOW_THREADS=4 DROUTE_END_ITER=8 $(IMPL) $(OPENROAD) -no_init -exit flow/top/droute.tcl,5_eco2_routed)
 
-# TOP_LAST_ROUTE names the route that the third pass reads: the whole
-# route of the second pass's design, or 5_rerouted, which leaves out the
-# second pass and its route (about 45 minutes).
-TOP_LAST_ROUTE ?= 5_eco2_routed
+# TOP_LAST_ROUTE names the route that the third pass reads. The default,
+# 5_route, takes the first detailed route straight to the flavour swaps, as
+# the partition does (PARTITION_LAST_ROUTE): the chain of the first and
+# second passes, the regrid and two whole routes takes about four hours at
+# the top (top_reroute_1 alone 58 minutes), more than a session on a new
+# machine allows beside the partition's build. 5_rerouted leaves out the
+# second pass and its route; 5_eco2_routed builds the whole chain.
+TOP_LAST_ROUTE ?= 5_route
 
 $(TOP_BUILD)/5_eco3_input.spef: $(call stamp,flow/common/eco_extract.tcl) $(TOP_BUILD)/$(TOP_LAST_ROUTE).odb
 	$(call top_stage,ECO_EXTRACT_DB=$(TOP_BUILD)/$(TOP_LAST_ROUTE).odb ECO_EXTRACT_SPEF=$@ \

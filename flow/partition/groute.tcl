@@ -36,6 +36,10 @@ report_tns
 # detoured some nets near the SRAM pin corners (-486 ps, against +19.6 ps before legalizing); the
 # ECO stage repairs those on extracted parasitics.
 global_route -start_incremental
+# Slew and capacitance on the global route's parasitics, with a margin, so
+# that the routed nets meet the 320 ps limit at SS (partition_signoff_13
+# read 63 pins over, up to 529 ps, on nets that met it at placement)
+repair_design -max_wire_length 50 -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps

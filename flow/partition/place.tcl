@@ -20,8 +20,11 @@ buffer_ports -inputs -outputs
 # Longest wire left without a buffer, as in the ECO stage: without a bound
 # the placement's buffers drove nets of 100 um on M2 and M3 (net5373, 0.36 ns
 # of wire at SS after extraction), and the first ECO pass on the routed
-# database buffered 659 long wires (partition_eco_5)
-repair_design -max_wire_length 50
+# database buffered 659 long wires (partition_eco_5). Slew margin: nets of
+# OAI22x1 drivers with two loads over 30 to 47 um met the 320 ps limit on
+# placement parasitics and read up to 529 ps at SS once routed and
+# extracted (partition_signoff_13), so the placement repairs to 70% of it.
+repair_design -max_wire_length 50 -slew_margin 30 -cap_margin 10
 
 # Setup repair
 repair_timing -setup -setup_margin $setup_margin_ps

@@ -1,5 +1,5 @@
 # ============================================================================
-# groute.tcl : global route of the top with incremental repair
+# groute.tcl : global route of the top
 # ============================================================================
 
 source flow/top/views.tcl
@@ -13,10 +13,6 @@ set ::clock_tree_built 1
 read_flow_constraints
 set_dont_use $flow_dont_use
 
-# Hold as in the repair after the tree
-set hold_margin_ps   6
-set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-unset_dont_use [get_lib_cells */HB*]
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
@@ -53,31 +49,19 @@ estimate_parasitics -global_routing
 timing_summary "global route" $report
 
 # ----------------------------------------------------------------------------
-# Incremental repair
+# No repair here
 # ----------------------------------------------------------------------------
 
-# The repair runs between the incremental markers. Outside them, every
-# buffer that repair_design added rerouted the whole grid's congestion
-# (GlobalRouter::updateDirtyRoutes), and the first 30 minutes did not
-# finish one pass.
-
-# No setup repair here: on global-route parasitics it did not end its first
-# iteration in 30 minutes with scan_en free (u_partition1/scan_in[2],
-# -393.4 ps) nor in 12 with it held (22 endpoints, -43.8 ps). The first ECO
-# pass repairs setup on extracted parasitics.
-global_route -start_incremental
-
-# Hold is repaired on placement parasitics. On global-route parasitics each
-# delay cell rerouted its nets and recounted the overflow of the whole grid
-# (RepairHold::makeHoldDelay, GlobalRouter::updateDirtyRoutes), and 2,204
-# endpoints were not done after 40 minutes.
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 10 -max_buffer_percent 30
-mend_hold $hold_margin_ps $hold_delay_cells {}
-detailed_placement -max_displacement {27 40}
-global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repair.rpt
-estimate_parasitics -global_routing
-timing_summary "repair" $report
+# The route is not repaired. Setup repair on global-route parasitics did
+# not end its first iteration in 30 minutes with scan_en free
+# (u_partition1/scan_in[2], -393.4 ps, top_groute_6) nor in 12 with it held
+# (22 endpoints, -43.8 ps, top_groute_7). Hold repair between the
+# incremental markers added 8 cells, and global_route -end_incremental then
+# ran over 35 minutes with 91 overflowing gcells without ending
+# (top_groute_8). Hold was repaired on placement parasitics after the tree
+# (cts_repair.tcl); the ECO pass on the routed database's extracted
+# parasitics repairs what is left.
+timing_summary "repair (none)" $report
 
 check_placement -verbose
 global_connect

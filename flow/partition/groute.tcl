@@ -38,14 +38,20 @@ report_tns
 global_route -start_incremental
 # Slew and capacitance on the global route's parasitics, with a margin, so
 # that the routed nets meet the 320 ps limit at SS (partition_signoff_13
-# read 63 pins over, up to 529 ps, on nets that met it at placement)
-repair_design -max_wire_length 50 -slew_margin 20 -cap_margin 10
+# read 63 pins over, up to 529 ps, on nets that met it at placement). No
+# wire bound here: with the placement's 50 um bound it buffered 342 routed
+# wires with 446 buffers, 15 of which lay over an SRAM and could not be
+# legalized (DPL-0036, partition_groute_4).
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps
 mend_hold $hold_margin_ps $hold_delay_cells {}
 set_dont_use [get_lib_cells HB*]
-detailed_placement
+# The slew repair's buffers follow the routed wire, and 13 of them lay over
+# an SRAM, beyond the legalizer's default reach of 500 sites and 100 rows
+# (DPL-0036, partition_groute_5): a reach of 54 um each way.
+detailed_placement -max_displacement {1000 200}
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/reports/groute_incremental_congestion.rpt
 

@@ -99,6 +99,7 @@ if {$eco_pass == 3} {
 # M8 as its top layer at no capacity (flow/top/groute.tcl).
 set_routing_layers -signal M2-M8 -clock M4-M8
 set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M8 1.0
 
 # No incremental global route here: with the band's overflow its end ran

@@ -30,7 +30,14 @@ file delete $report
 # M6 obstruction blocked M7 above it as well. M8 is therefore the top
 # layer for the global router, with no capacity, and M7 keeps its own.
 set_routing_layers -signal M2-M8 -clock M4-M8
+# M6 at 0.10: the west LLR SRAMs block M1 to M4 across the band's west
+# end, so the port buses cross them on M6 alone, the only horizontal
+# layer left there; at 0.25 the global route left 221 overflowing gcells,
+# 177 of them on M6 over those SRAMs (top_groute_9), and clock nets that
+# detoured round them put 156 ps of skew on band registers at FF. M6
+# reaches no cell pin, so it needs no room for pin access.
 set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M8 1.0
 
 # ----------------------------------------------------------------------------

@@ -152,8 +152,11 @@ foreach bterm [$block getBTerms] {
 puts "port buffers beside far inputs: $port_buffers"
 # Longest wire left without a buffer, as in the ECO stage (eco.tcl): without
 # a bound the routed top had 531 signal nets of over 150 um of wire, which
-# the first ECO pass buffered on the routed database
-repair_design -max_wire_length 100
+# the first ECO pass buffered on the routed database. Slew margin as at the
+# partition: a NAND2x1 in the band's west end drove 64 fF at 1,049 ps of
+# slew on the global route's parasitics (top_groute_9), and no pass after
+# the route but the flavour swaps repairs it.
+repair_design -max_wire_length 100 -slew_margin 30 -cap_margin 10
 
 # ----------------------------------------------------------------------------
 # Legal placement

@@ -46,6 +46,7 @@ if {[count_open_supply_pins] > 0} {
 source $kit_dir/setRC.tcl
 set_routing_layers -signal M2-M8 -clock M4-M8
 set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M8 1.0
 pin_access
 global_route \

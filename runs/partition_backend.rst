@@ -732,3 +732,98 @@ on electrical alone::
 
 Setup slack read +34.4 ps and hold +0.4 ps over 42,067 endpoints. The
 electrical miss has a pending row.
+
+14. Slew repair at placement and at the global route
+=====================================================
+
+The machine was replaced again and the build lost, so the partition was
+built again from synthesis with the slew repair that section 13 named as
+the next change:
+
+* ``place.tcl`` repairs slew and capacitance to 70% and 90% of the limits
+  (``repair_design -max_wire_length 50 -slew_margin 30 -cap_margin 10``).
+  It found 14 slew violations and 652 long wires and put 778 buffers on
+  653 nets (742 on 652 in section 13); setup +21.5 ps and hold -41.9 ps
+  before the tree, as before.
+* ``groute.tcl`` repairs slew and capacitance on the global route's
+  parasitics inside its incremental section, ahead of the setup repair
+  (``repair_design -slew_margin 20 -cap_margin 10``).
+
+The global route's repair failed twice before it ran through:
+
+==================  ==================================================
+Run                 Result
+==================  ==================================================
+partition_groute_4  ``repair_design -max_wire_length 50`` on the global
+                    route's parasitics found 342 long wires (routed
+                    detours) and put 446 buffers on 345 nets; 15 of them
+                    lay over an SRAM and the legalizer found no site
+                    within its default reach of 500 sites and 100 rows
+                    (DPL-0036, 611 s)
+partition_groute_5  without the wire bound: 30 slew violations, 90
+                    buffers on 30 nets, 13 of them over an SRAM (DPL-0036,
+                    559 s); this run's script, without the bound and
+                    before the reach below, was not committed
+partition_groute_6  with ``detailed_placement -max_displacement {1000
+                    200}`` (microns, the legalizer's unit): every cell
+                    placed; 0 overflow; setup -130.8 ps after the route,
+                    -67.3 ps after repair (TNS -1,153 ps), hold -9.7 ps
+                    after the route and -40.4 ps after repair; 69% of the
+                    core (544 s)
+==================  ==================================================
+
+The tree (partition_cts_4) read a register mean of 268.8 ps at SS, the SRAM
+clock pins 31.3 and 34.1 ps before it, and its repair setup +25.7 ps and
+hold +3.6 ps. After the global route's repair the worst setup path is again
+lane 0's output-state select register to a result register (section 13),
+and the worst hold path is a scan path inside lane 0's queue,
+``queue[3].entry_value[7]`` to ``queue[15].entry_value[7]`` SI, whose
+capture leaf buffer ``clkbuf_leaf_43_clk`` reads 56.1 ps of delay at 11.5 fF
+where its neighbour ``clkbuf_leaf_42_clk`` reads 19.4 ps at 8.5 fF, both
+with their four clock gates within 4 um; the hold repair had left every
+endpoint at 6 ps or more before legalization and the incremental route's
+end. Why the leaf net's estimate grew was not traced.
+
+The detailed route (partition_droute_4, 11 threads) read 24,986, 5,695,
+4,323, 229, 37, 8, 4, 4 and 7 violations in its first nine passes, then 1
+from the tenth pass on, which the router's later passes did not clear.
+It ended with none after 33 passes, in 2 hours 55 minutes (10,517 s,
+21.0 GB at its peak), 40 minutes longer than partition_droute_3. The
+third ECO pass (partition_eco_13, 73 s) read on the extracted route::
+
+    routed, extracted:     setup -79.84 ps, hold -36.92 ps, TNS -1,717.17 ps
+    eco_vt_swap: 184 swaps kept, SL share 22.9%; 15 slew drivers left
+                 (at the pass's 290 ps limit)
+    eco_vt_hold: 41 swaps kept
+    swapped, as routed:    setup +23.52 ps, hold -29.83 ps, TNS 0
+
+The hold path is the one of the global route: the swaps cannot slow a
+path that is one flop's output wired to the next flop's scan input, and
+the capture leaf buffer reads 49.6 ps at 9.7 fF on the extracted wire
+(``reports/final_hold.rpt``). Every stage from synthesis to the views took
+12,291 s (3 h 25 min).
+
+Sign-off (``signoff run signoff/fec_partition.toml -j 8 --record``,
+partition_signoff_15, 12 minutes) passed 25 checks and read::
+
+    OPEN  electrical   9 of 13 items passed
+          fail slew/func/SS: 8 pins over; worst _69858_/A2 0.4147 ns (at most 0.32),
+                            _47148_/A2 0.3638 ns
+          fail slew/func/TT: 1 pins over; worst _69858_/A2 0.3283 ns
+          (shift the same)
+    FAIL  slack        32 of 36 items passed
+          fail hold/func/TT: -0.01781 ns, lanes[0].u_lane.queue[3].entry_value[7]$_DFF_P_/QN
+                             to lanes[0].u_lane.queue[15].entry_value[7]$_DFF_P_/SI;
+                             4 of 16702 endpoints miss
+          fail hold/func/FF: -0.030608 ns, the same path; 9 of 16702 endpoints miss
+          (shift the same)
+    SIGNOFF FAIL fec_partition (not signed off): 25 passed; failed: slack; open: electrical
+
+against partition_signoff_13's 63 pins at SS (worst 0.5286 ns), 27 at TT
+and 10 at FF. Setup read +23.5 ps over 42,067 endpoints and power 27.9 mW.
+The slew repair therefore took the slew misses from 100 pins to 9, and the
+global route's repair cost the hold of lane 0's queue, which the single
+route's flavour swaps cannot mend; a hold repair on the routed database
+(the first ECO pass of the longer chain) or the cause of the leaf net's
+delay is the next step. The scan simulation on the final netlist passed
+(4 chains, 7,781 flops, 4,020 cycles), and both broken netlists failed it.

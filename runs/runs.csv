@@ -100,3 +100,23 @@ top_cts_3,bearberry_fec,cts,,,,,,,2026-12-22,bc68de6
 top_repair_4,bearberry_fec,repair,16.3,0.0,7.0,,,,2026-12-22,bc68de6
 top_groute_6,bearberry_fec,groute,-393.4,-37007.6,-51.5,59,,,2026-12-22,bc68de6
 top_groute_7,bearberry_fec,groute,-525.8,-118613.9,-57.5,91,,,2026-12-22,0a58cca
+partition_cts_4,fec_partition,cts,25.7,0.0,3.6,,,,2026-12-22,2f14e73
+partition_groute_4,fec_partition,groute,,,,,,,2026-12-22,2f14e73
+partition_groute_5,fec_partition,groute,,,,,,,2026-12-22,2f14e73
+partition_groute_6,fec_partition,groute,-67.3,-1153.5,-40.4,0,,,2026-12-22,1cfae2f
+partition_droute_4,fec_partition,droute,,,,,0,,2026-12-23,1cfae2f
+partition_eco_13,fec_partition,eco,23.5,0,-29.8,,0,,2026-12-23,1cfae2f
+partition_signoff_15,fec_partition,signoff,23.5,,-30.6,,0,8421,2026-12-23,1cfae2f
+top_cts_4,bearberry_fec,cts,,,,,,,2026-12-22,2f14e73
+top_repair_6,bearberry_fec,repair,11.9,0.0,5.8,,,,2026-12-22,2f14e73
+top_groute_9,bearberry_fec,groute,-227.0,-15056.0,-76.6,221,,,2026-12-22,2f14e73
+top_cts_5,bearberry_fec,cts,,,,,,,2026-12-22,1cfae2f
+top_repair_7,bearberry_fec,repair,13.2,0.0,5.4,,,,2026-12-22,1cfae2f
+top_groute_10,bearberry_fec,groute,-108.9,-1270.2,-14.7,12,,,2026-12-22,1cfae2f
+top_droute_3,bearberry_fec,droute,,,,,5,,2026-12-22,1cfae2f
+top_eco_5,bearberry_fec,eco,-34.1,-34.1,-21.1,,,,2026-12-23,1cfae2f
+top_final_8,bearberry_fec,final,2.4,0,-21.1,,,,2026-12-23,1cfae2f
+own_checks_7,both,own_checks,-71.9,-109.7,-35.8,,,,2026-12-23,1cfae2f
+top_signoff_10,bearberry_fec,signoff,2.4,,-21.1,,5,5346,2026-12-23,1cfae2f
+partition_signoff_16,fec_partition,signoff,23.5,,-30.6,,0,8421,2026-12-23,1cfae2f
+top_signoff_11,bearberry_fec,signoff,2.4,,-21.1,,5,5346,2026-12-23,1cfae2f

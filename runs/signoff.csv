@@ -1,29 +1,29 @@
 name,figure,value
 bearberry_fec,bench_circulant_rate,0.8169
 bearberry_fec,bench_layer_turnaround,13
-bearberry_fec,cell_area_um2,5237.02
-bearberry_fec,core_area_um2,100079
+bearberry_fec,cell_area_um2,5346.08
+bearberry_fec,core_area_um2,100200
 bearberry_fec,die_area_um2,100200
 bearberry_fec,excepted_endpoints,0
 bearberry_fec,exceptions,1
-bearberry_fec,hold_slack_ns,-0.012916
+bearberry_fec,hold_slack_ns,-0.021113
 bearberry_fec,period_ns,1.176
-bearberry_fec,power_mw,154.237
-bearberry_fec,setup_slack_ns,0.005362
+bearberry_fec,power_mw,156.157
+bearberry_fec,setup_slack_ns,0.002354
 bearberry_fec,synth_cells,23876
 bearberry_fec,timed_endpoints,36146
-bearberry_fec,wire_length_um,648418
+bearberry_fec,wire_length_um,685035
 fec_partition,bench_circulant_rate,0.8169
 fec_partition,bench_layer_turnaround,13
-fec_partition,cell_area_um2,8408.42
+fec_partition,cell_area_um2,8421.39
 fec_partition,core_area_um2,16736.2
 fec_partition,die_area_um2,17365.8
 fec_partition,excepted_endpoints,0
 fec_partition,exceptions,1
-fec_partition,hold_slack_ns,0.000401
+fec_partition,hold_slack_ns,-0.030608
 fec_partition,period_ns,1.176
-fec_partition,power_mw,27.926
-fec_partition,setup_slack_ns,0.034426
+fec_partition,power_mw,27.9099
+fec_partition,setup_slack_ns,0.023521
 fec_partition,synth_cells,45275
 fec_partition,timed_endpoints,42067
-fec_partition,wire_length_um,358149
+fec_partition,wire_length_um,357201

@@ -690,3 +690,119 @@ minutes with 91 overflowing gcells and had not ended when the session
 stopped. The top has no detailed route, ECO, GDS or sign-off in this
 rebuild. The band's overflow, against DR-8's 0, is 59 to 91 gcells, where
 top_groute_5 had read 45.
+
+14. Rebuild to GDS and sign-off on one detailed route
+=====================================================
+
+The machine was replaced again. The top was built again from synthesis on
+the partition's tree views of section 14 of the partition's record, beside
+the partition's detailed route, with three changes from section 13:
+
+* The global route no longer repairs (``groute.tcl``): its incremental end
+  had not finished in 35 minutes (top_groute_8). Hold stays as the tree's
+  repair left it on placement parasitics.
+* make takes the first detailed route straight to the third ECO pass of
+  flavour swaps on the partition's final views (``TOP_LAST_ROUTE``, default
+  ``5_route``), as the partition does; the chain of two repairs, each routed
+  again whole, takes about four hours and stays available.
+* After top_groute_9, the global router's M6 adjustment is 0.10 and the
+  placement's repair has a 30% slew margin (below).
+
+=============  ==============  ===========================================================
+Run            Stage           Result
+=============  ==============  ===========================================================
+top_cts_4      clock tree      partition pins 242.5 to 246.4 ps; band register mean 482.7
+                               ps; LLR SRAM clock pins 38.7, 34.3, 49.9 and 30.4 ps before
+                               it (SS, placement parasitics)
+top_groute_9   global route    overflow 221 (M6 177, M4 30, M2 14), all at the band's west
+                               end; setup -227.0 ps, hold -76.6 ps at FF (1,195 s)
+top_place_7    placement       ``repair_design -max_wire_length 100 -slew_margin 30
+                               -cap_margin 10``: 1,779 buffers on 1,652 nets
+top_cts_5      clock tree      partition pins 242.5 to 246.4 ps; LLR SRAM clock pins 42.0,
+                               31.5, 46.6 and 44.1 ps before the register mean
+top_repair_7   repair          setup +13.2 ps, hold +6.5 ps (SS) and +5.4 ps (FF); 3,345
+                               hold cells, 6.4% of cell area
+top_groute_10  global route    overflow 12 (M4 7, M6 5); setup -108.9 ps (func TNS -230
+                               ps), hold -14.7 ps (SS) and -8.9 ps (FF) (1,062 s)
+top_droute_3   detailed route  5 router violations after 8 passes, M6 metal spacing over
+                               the west SRAMs; no antenna violation (2,491 s, 4 threads)
+top_eco_5      flavour swaps   on the final partition views: routed setup -148.4 ps, hold
+                               -20.5 ps (SS); swapped setup -34.1 ps (scan_en free), hold
+                               -21.1 ps (SS) and +1.2 ps (FF)
+top_final_8    final           setup -34.3 ps with scan_en free, +2.4 ps in func mode;
+                               hold -21.1 ps (SS), +1.2 ps (FF)
+=============  ==============  ===========================================================
+
+In top_groute_9 the 221 overflowing gcells lay over the two west LLR SRAMs
+(x = 12 to 45.2 um across the band), whose obstructions take M1 to M4: the
+west ports' buses cross them on M6, the only horizontal layer left there,
+and the clock nets that went round them put 156 ps between the launch and
+capture clocks of a band register pair at FF. M6 reaches no cell pin, so
+its global-route adjustment came down from 0.25 to 0.10
+(``groute.tcl``, ``reroute.tcl``, ``eco.tcl``), and the overflow fell to
+12 gcells. The detailed route's five violations lie at x = 35.1 and 40.5
+um over those SRAMs, at the M4 to M7 via stacks of the SRAM grid, where
+the denser M6 now runs.
+
+The worst setup path of top_groute_10 runs from the band to
+``boundary[3].operand[17]``, one of partition 3's boundary registers in the
+channel below partition 2: ``place5596`` (BUFx3) drives 80 fF to
+``wire10245``, 482.8 ps of wire. The net's pins lie 96 um apart (HPWL), and
+its global route goes north into the band, west over the SRAMs and down the
+west channel, about 520 um. Of the 5,157 two- and three-pin nets of 40 um
+or more, 404 are routed at over 1.8 times their HPWL, the worst 5.5 times;
+M7 over partition 2 carries about 19 crossing nets per 10 um of width,
+against 156 tracks. The cause of the detours was not found. The flavour
+swaps took the routed -148.4 ps to -34.1 ps, which is ``scan_en`` to the
+operand clock gate of boundary 0, a path that sign-off's modes hold
+constant; in functional mode the final database reads +2.4 ps. The hold
+miss of -21.1 ps at SS is ``u_partition2/result_data[41]`` into
+``boundary[2].result[41]``: the partition's final view gives 285.1 ps of
+clock-to-output at SS where the top was balanced to its tree view.
+
+Routed wire over the near partitions, per layer
+(``reports/near_partition_wires.txt``)::
+
+    layer    u_partition1   u_partition2            die
+    M5            23.0 um         6.4 um     70508.0 um
+    M6           366.6 um       386.8 um    129756.4 um
+    M7         28791.3 um     25840.9 um     66347.3 um
+
+Sign-off (``signoff run signoff/bearberry_fec.toml -j 10 --record``,
+top_signoff_10, 26 minutes, most of it DRC) passed 22 checks and read::
+
+    OPEN  electrical   slew/SS: 204 pins over; worst wire11198/A 1.237 ns (at most 0.32); TT 176, FF 166
+    OPEN  slack        hold/SS: -0.021113 ns, u_partition2/result_data[41] to boundary[2].result[41] D;
+                       47 of 14384 endpoints miss; hold/TT -0.008133 ns, 9 endpoints
+    FAIL  macros       nothing fails under the pending row bearberry_fec:macros: remove the row
+    OPEN  routing      rules/Metal_Spacing/M6: 5, VDD and _07180_ at 40.784 255.517 um and 4 more
+    FAIL  lvs          nothing fails under the pending row bearberry_fec:lvs:shorts: remove the row
+    OPEN  drc          rule/M6.S.1: 2 at (40.78, 258.56)
+    FAIL  levels       build/signoff/fec_partition/report.json says FAIL
+    SIGNOFF FAIL bearberry_fec (not signed off): 22 passed; failed: macros, lvs, levels;
+                 open: routing, drc, slack, electrical
+
+Setup read +2.4 ps over 36,146 endpoints, power 156.2 mW; mutants 30 of 30
+(one more proved equivalent) and 18 of 20 control mutants. The two rows
+with nothing under them were removed and the rows of the earlier build
+rewritten with this build's figures.
+
+The own checks (``make -k -j4 scan-sim-top own-checks own-checks-fault``,
+own_checks_7) on both final netlists and SPEFs: flat func setup -71.9 ps
+(SS) and +178.9 ps (FF); hold -35.8 ps (SS) and -30.6 ps (FF), the latter
+inside every partition copy; shift hold the same; skew 88.0 ps (SS) and
+65.3 ps (FF) over 37,412 registers; 14 of 15 insertion segments outside
+their budgets (partition clock pins 239.2 to 252.4 ps against 282.5 to
+297.5 ps); utilization 63.7% and 27.0%, hold cells 4.98% and 6.21%, SLVT
+22.9% and 6.8%. Every check failed on its bad input. The top's scan
+simulation passed: 8 chains, 37,412 flops, 9,482 cycles.
+
+With the pending rows rewritten, sign-off ran again on both levels
+(partition_signoff_16, 9 minutes; top_signoff_11, 23 minutes, both with
+``--record``)::
+
+    SIGNOFF OPEN fec_partition (not signed off): 25 passed; open: slack, electrical
+    SIGNOFF OPEN bearberry_fec (not signed off): 24 passed; open: routing, drc, slack,
+                 electrical, levels
+
+with the figures of partition_signoff_15 and top_signoff_10.

@@ -11,122 +11,122 @@ SRAMs each) and four LLR SRAMs at the top.
 ![fec_partition routed](runs/images/partition_routed.png)
 
 *`fec_partition` after its detailed route, the ECO pass of flavour swaps
-and fill (run partition_final_7, signed off as partition_signoff_14): the
+and fill (run partition_eco_13, signed off as partition_signoff_15): the
 two message SRAMs in the north corners, the 16 lane slices between them,
 pins on the south edge.*
 
 ![bearberry_fec routed](runs/images/top_routed.png)
 
-*`bearberry_fec` of the earlier build, before this rebuild (run
-top_final_6, signed off as top_signoff_8): four partitions, the LLR SRAM
-band between P1 and P2, every port on the west edge.*
+*`bearberry_fec` after its detailed route, the flavour swaps and fill (run
+top_final_8, signed off as top_signoff_10): four partitions, the LLR SRAM
+band between P1 and P2 with two SRAMs at each end, every port on the west
+edge, the buses to the far partitions across the near ones on M7.*
 
 ## Status
 
-The design is **not signed off**. The machine that held the earlier
-builds was replaced, and both levels were built again from synthesis on
-2026-12-22 from the committed sources, with a shorter chain so that a
-session can build them (below). The partition reached a clean route, met
-setup and hold, and failed sign-off on slew alone (partition_signoff_13).
-The top was built to its global route on the partition's tree views, and
-the global route's incremental end had not finished when this commit was
-made, so the top has no route, GDS or sign-off in this rebuild.
+The design is **not signed off**. The machine was replaced again, and both
+levels were built again from synthesis on 2026-12-22 and 23 from the
+committed sources (flow of commit `1cfae2f`), this time through the
+detailed route, the last ECO pass, fill, the final databases and GDS at
+both levels, and `signoff` was run whole on each level in both modes. Both
+levels route clean or nearly so and meet setup; both miss hold and slew,
+and those misses stand in pending rows (`signoff/pending`) with their
+figures: with the rows both levels read SIGNOFF OPEN (partition_signoff_16,
+top_signoff_11), and the partition read FAIL before its rows
+(partition_signoff_15).
 
 The RTL is frozen (commit `f1ad41e`, plan section 2.8). The bench,
-coverage and mutant figures come from the partition's sign-off runs of this
-rebuild, on that RTL, whose bench runs the whole top.
-The flow figures come from the runs named in the table, whose commits
-`runs/runs.csv` lists; the records are `runs/partition_backend.rst`
-(section 13) and `runs/top_backend.rst` (section 13). Every figure that
-rests on the typical-only SRAM model or on a partition view is an estimate.
+coverage and mutant figures come from the sign-off runs of this build, on
+that RTL, whose bench runs the whole top. The flow figures come from the
+runs named in the table, whose commits `runs/runs.csv` lists; the records
+are `runs/partition_backend.rst` and `runs/top_backend.rst`, section 14.
+Every figure that rests on the typical-only SRAM model or on a partition
+view is an estimate.
 
-The earlier chain took three whole detailed routes at the partition (about
-3 hours each) and the top only after them, about 12 hours, more than a
-session on a new machine. The flow now differs in four ways.
+The chain is the short one of the previous rebuild, with these changes:
 
-* Placement bounds wires at 50 um at the partition and 100 um at the top,
-  the bounds of the ECO passes, which had buffered hundreds of long wires
-  on the routed databases.
-* The partition's first detailed route goes straight to the ECO pass of
-  threshold-voltage swaps, which keeps every wire
-  (`PARTITION_LAST_ROUTE=eco2_routed` gives the longer chain).
-* The top is built on the partition's tree views (its built tree on
-  placement parasitics) up to its last ECO pass, beside the partition's
-  detailed route; the last pass, the stream-out and sign-off read the
-  routed partition's views.
-* The top's global route repairs hold only; its setup repair stalled in its
-  first iteration twice.
+* The partition repairs slew to 70% of the limit at placement and to 80%
+  on the global route's parasitics; its slew misses fell from 100 pins
+  (partition_signoff_13) to 9.
+* The top's global route does not repair (its incremental end stalled),
+  its M6 adjustment is 0.10 where the west ports' buses cross the west
+  LLR SRAMs on M6 alone (overflow 221 gcells at 0.25, 12 at 0.10), and the
+  top goes from its first detailed route straight to the flavour swaps on
+  the partition's final views, as the partition does.
 
-The partition took 2 h 45 min from synthesis to its views, 2 h 15 min of
-it in the detailed route (11 threads, no violation after 8 passes).
+The partition took 3 h 25 min from synthesis to its views, 2 h 55 min of
+it in the detailed route (11 threads, no violation after 33 passes); the
+top took 73 minutes of stages beside it, 42 of them in the detailed route
+(4 threads).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained circulant rate (bench) | at least 0.70 | 0.8169 | partition_signoff_14 |
-| Worst layer turnaround, every run (bench) | at most 13 cycles | 13 | partition_signoff_14 |
-| Mutants caught, all / control | 85% / 70% | 27 of 30 / 18 of 20 | partition_signoff_14 |
+| Sustained circulant rate (bench) | at least 0.70 | 0.8169 | partition_signoff_15, top_signoff_10 |
+| Worst layer turnaround, every run (bench) | at most 13 cycles | 13 | partition_signoff_15, top_signoff_10 |
+| Mutants caught, all / control | 85% / 70% | 30 of 30 (one more proved equivalent) / 18 of 20 | top_signoff_10 |
 | Circulant rate, schedule simulation | at least 0.70 | 0.8180 (0.8169 in the bench's window) | `runs/schedule_sim.rst` |
-| Partition cells at first synthesis | estimate 20,000 | 45,275 | partition_signoff_14 |
-| Partition routing | no violation | 0 router violations after 8 passes (2 h 15 min, 11 threads); sign-off's routing check passed | partition_droute_3, partition_signoff_14 |
-| Partition DRC and LVS | no violation | passed | partition_signoff_14 |
-| Partition setup and hold, extracted (SS, FF) | no violation | setup +34.4 ps, hold +0.4 ps (42,067 endpoints); -31.4 ps and -7.6 ps on the route before the flavour swaps | partition_eco_12, partition_signoff_14 |
-| Partition slew | Liberty limits | 63 pins over at SS (worst 0.5286 ns against 0.32), 27 at TT, 10 at FF, on nets of OAI22x1 drivers over 30 to 47 um | partition_signoff_14 |
-| Partition clocks, power, IR drop | clock checks, IR at most 1% | passed; 27.9 mW | partition_signoff_14 |
-| Partition sign-off checks | all pass | SIGNOFF OPEN: 26 passed, electrical open with a pending row (partition_signoff_13 read FAIL before the row) | partition_signoff_14 |
-| Partition register arrivals from the clock port | budget 210 to 250 ps from the clock pin | mean 268.1 ps at SS including the port's 24 to 28 ps; 612 gated groups at 259.0 to 283.0 ps (placement parasitics) | partition_cts_3 |
-| Partition SRAM clock pins | 30 to 40 ps before the register mean | 31.2 and 34.4 ps | partition_cts_3 |
-| Scan shift, partition final netlist | every chain shifts | 4 chains, 7,781 flops, every bit arrived; both broken netlists fail | `make scan-sim-partition scan-sim-fault` |
-| Partition utilization, hold cells, SLVT (final) | hold under 10%, SLVT at most 32% | 63.6%; 5.00%; 23.2% | `make utilization hold-area slvt-share` (partition part) |
-| Top clock tree, partition clock pins | balanced | 264.6 to 268.5 ps; band registers 487.7 to 527.7 ps (slow, placement parasitics) | top_cts_3 |
-| Top SRAM clock pins | 30 to 40 ps before the register mean | 32.0, 36.3, 42.8 and 46.6 ps (two outside) | top_cts_3 |
-| Top global-route overflow (DR-8) | 0 | 59 and 91 gcells, mostly M6 | top_groute_6, top_groute_7 |
-| Top routing, timing, DRC, LVS, sign-off | all pass | not reached in this rebuild | |
-| Flat timing, insertion table, skew (own checks) | no violation, budgets, 100 ps | not run in this rebuild (no top database) | |
+| Partition cells at first synthesis | estimate 20,000 | 45,275 | partition_signoff_15 |
+| Partition routing, DRC, LVS | no violation | 0 router violations after 33 passes; routing, DRC and LVS passed | partition_droute_4, partition_signoff_15 |
+| Partition setup, extracted (SS) | no violation | +23.5 ps (42,067 endpoints); -79.8 ps on the route before the flavour swaps | partition_eco_13, partition_signoff_15 |
+| Partition hold, extracted | no violation | -30.6 ps at FF (9 endpoints), -17.8 ps at TT, scan paths in lane 0's queue (pending row) | partition_signoff_15 |
+| Partition slew | Liberty limits | 8 pins over at SS (worst 0.4147 ns against 0.32), 1 at TT, none at FF (pending row); 63, 27 and 10 in partition_signoff_13 | partition_signoff_15 |
+| Partition clocks, power, IR drop | clock checks, IR at most 1% | passed; 27.9 mW | partition_signoff_15 |
+| Partition sign-off | all pass | SIGNOFF OPEN: 25 passed; slack and electrical open with pending rows (SIGNOFF FAIL before the rows, partition_signoff_15) | partition_signoff_16 |
+| Partition register arrivals from its clock pin | 210 to 250 ps | 208.1 to 265.0 ps, mean 220.9 to 221.6 ps in the four copies (flat, SS, extracted) | own_checks_7 |
+| Partition SRAM clock pins | 30 to 40 ps before the register mean | 31.3 and 34.1 ps (placement parasitics) | partition_cts_4 |
+| Scan shift, final netlists | every chain shifts | partition: 4 chains, 7,781 flops; top: 8 chains, 37,412 flops; every bit arrived; both broken netlists fail | `make scan-sim scan-sim-fault` |
+| Top global-route overflow (DR-8) | 0 | 12 gcells (M4 7, M6 5) | top_groute_10 |
+| Top routing | no violation | 5 router violations, M6 spacing to VDD over the west SRAMs (pending row) | top_droute_3, top_signoff_10 |
+| Top DRC, LVS | no violation | 2 M6.S.1 markers at the same place (pending row); LVS passed | top_signoff_10 |
+| Top setup, extracted (SS) | no violation | +2.4 ps | top_final_8, top_signoff_10 |
+| Top hold, extracted | no violation | -21.1 ps at SS (47 endpoints), -8.1 ps at TT, partition outputs into boundary registers (pending row) | top_signoff_10 |
+| Top slew | Liberty limits | 204 pins over at SS (worst 1.237 ns), 176 at TT, 166 at FF (pending row) | top_signoff_10 |
+| Top power, IR drop | IR at most 1% | passed; 156.2 mW | top_signoff_10 |
+| Top sign-off | all pass | SIGNOFF OPEN: 24 passed; routing, drc, slack, electrical and levels open with pending rows (SIGNOFF FAIL in top_signoff_10 on two stale rows, since removed, and the partition's FAIL) | top_signoff_11 |
+| Flat timing across both levels (own check) | no violation | func setup -71.9 ps (SS); hold -35.8 ps (SS), -30.6 ps (FF); shift hold the same | own_checks_7 |
+| Insertion table, DR-1 (own check) | budgets | 14 of 15 segments outside their budgets; partition clock pins 239.2 to 252.4 ps against 282.5 to 297.5 | own_checks_7 |
+| Skew across both levels (own check) | at most 100 ps | 88.0 ps (SS), 65.3 ps (FF) over 37,412 registers | own_checks_7 |
+| Utilization, hold cells, SLVT (own checks) | hold under 10%, SLVT at most 32% | partition 63.7%, 4.98%, 22.9%; top 27.0%, 6.21%, 6.8% | own_checks_7 |
 
 The cell count is 2.3 times the specification's estimate. The planned sizes
 were corrected to the measured counts, and the partition outline was
 derived again from the measured area (211.572 x 82.08 um, die 223.8 x
 447.7 um); nothing was padded or removed to meet an estimate.
 
-The earlier build on the longer chain reached, at the partition, SIGNOFF
-FAIL only because its pending rows had nothing left under them
-(partition_signoff_12: setup +9.8 ps, hold +0.5 ps), and at the top its
-final database (top_final_7: setup +5.0 ps, hold +3.3 ps in the flow's
-timer) without a GDS or sign-off; `runs/partition_backend.rst` and
-`runs/top_backend.rst`, sections 1 to 12, record those runs.
+The earlier builds on the longer chain are recorded in sections 1 to 13 of
+both records.
 
 ### What is open
 
-* The top: its global route in the band's congestion (59 to 91
-  overflowing gcells against DR-8's 0), whose incremental end after the
-  hold repair did not finish in 35 minutes; then its detailed route, the
-  ECO passes, the stream-out and sign-off on the partition's final views.
-* The partition's slew: 63 pins at SS on OAI22x1 nets over 30 to 47 um.
-  A slew margin in the placement's repair, or a slew repair on the global
-  route's parasitics, then the partition again from placement (about
-  2 h 45 min).
-* The partition's tree: its register mean (268.1 ps with the port) lies
-  above the 230 ps budget, and the ungated registers arrive 44 ps after a
-  gated capture on the worst path at global route, while the gated groups
-  lie within 259 to 283 ps on placement parasitics.
-* The LLR SRAM clock leads (two outside 30 to 40 ps).
-* Flat timing, the insertion table and the skew across both levels, and
-  the top's scan simulation, which need the top's final database.
-* `make signoff` from a clean checkout has not been run; with `-j2` it
-  builds the top beside the partition's route. `runs/signoff.csv` holds the
-  partition's figures of partition_signoff_14.
+* Hold at both levels. In the partition, lane 0's queue scan paths, whose
+  capture leaf buffer reads 49.6 ps at 9.7 fF on the extracted route; why
+  that leaf net's delay grew at the global route was not traced. At the
+  top, the partition outputs into the boundary registers, since the top
+  was balanced to the partition's tree views and the final view's
+  clock-to-output is shorter. Both need a hold repair on the routed
+  database (the first ECO pass of the longer chain) or a fix at their
+  cause.
+* Slew: 9 pins in the partition; 204 at the top, where nothing repairs
+  after the route. At the top's global route, 404 of 5,157 two- and
+  three-pin nets of 40 um or more were routed at over 1.8 times their
+  half-perimeter, going round the partitions by the west channel while M7
+  over the partitions stays lightly used; the cause was not found.
+* The top's five M6 spacing violations over the west SRAMs, and the
+  insertion budgets of DR-1 (the partition clock pins arrive 30 to 45 ps
+  before their budget, the top registers and SRAMs straddle theirs).
+* Flat setup (-71.9 ps at SS) and hold across both levels.
+* `make signoff` from a clean checkout has not been run as one command;
+  its stages ran one by one in this build. `runs/signoff.csv` holds the
+  figures of the last sign-off run of each level.
 
-Known weaknesses: three of 30 mutants survive in the partition's sign-off
-run (a read enable of one check node, an SRAM chip enable and a saturation
-term), and two of the 20 control mutants (a compute enable of one lane's
-queue write and the reset term of one slot clock gate), which no output
-shows, as far as was worked out; the per-lane write-back flags are checked only through the
-sticky status bits, which many lanes set; the partition's clock tree puts a
-BUFx24 root under each of its 612 clock gates; the partition's clock tree
-and its repair are not repeatable to the last 0.2 ps, and the global
-route's repair then took a different course (-61.5 ps against -39.4 ps in
-two runs of the same scripts); `cts_repair.tcl` was seen to differ between
-runs only there.
+Known weaknesses: two of the 20 control mutants survive in the top's
+sign-off run (survivor 94, the reset term of a slot clock gate of one
+lane's check node, and survivor 105, a lane enable of a check node's slot
+gate), which no output shows, as far as was worked out; the per-lane
+write-back flags are checked only through the sticky status bits, which
+many lanes set; the partition's clock tree puts a BUFx24 root under each
+of its 612 clock gates; the clock tree's repair is not repeatable to the
+last 0.2 ps, and the global route's repair then takes a different course.
 
 ## Layout of the repository
 
@@ -155,8 +155,8 @@ The test command, which CI runs, is:
 
     make ci
 
-On this machine it passed from a clean checkout of commit `bc68de6` in 14
-minutes (857 s).
+On this machine it passed from a clean checkout of commit `2f14e73` in 11
+minutes (662 s).
 
 It runs `signoff` on lock, design, bench, coverage and mutants at the top and
 on lock, design and bench for the partition, the partition flow through
@@ -173,7 +173,7 @@ targets:
 | `make partition-cts`, `-groute`, `-droute`, `-final`, `-gds` | the partition's back-end stages, each from the one before (`DROUTE_END_ITER` bounds the detailed route's passes, `FLOW_THREADS` sets the threads) |
 | `make partition-views` | abstract LEF and one Liberty view per corner of the routed partition |
 | `make partition-placed-views` | the same of the placed partition, for the top's constraint check in CI |
-| `make partition-eco`, `make top-eco` | the ECO stage (`flow/common/README.rst`, section 3): at the partition, flavour swaps alone on the first detailed route's extracted parasitics (`PARTITION_LAST_ROUTE=eco2_routed` gives the chain of two repairs, each routed again whole, before the swaps); at the top, a repair, the design routed again whole, a second repair, routed again whole, then the swaps on the partition's final views |
+| `make partition-eco`, `make top-eco` | the ECO stage (`flow/common/README.rst`, section 3): at both levels, flavour swaps alone on the first detailed route's extracted parasitics, at the top on the partition's final views (`PARTITION_LAST_ROUTE=eco2_routed` and `TOP_LAST_ROUTE=5_eco2_routed` give the chains of two repairs, each routed again whole, before the swaps) |
 | `make partition-cts-views` | timing views of the partition's built tree on placement parasitics, on which the top is built up to its last ECO pass |
 | `make top-place`, `make top-groute`, `make top-droute`, `make top-final` | the same for `bearberry_fec`; `top-final` streams the GDS with the partition's layout |
 | `make signoff` | both levels to GDS and views, `signoff` on each level, the scan shift simulation and the own checks (`SIGNOFF_RECORD=--record` writes `runs/signoff.csv`); with `-j2` the top is built beside the partition's detailed route |

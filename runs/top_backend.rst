@@ -806,3 +806,7 @@ With the pending rows rewritten, sign-off ran again on both levels
                  electrical, levels
 
 with the figures of partition_signoff_15 and top_signoff_10.
+
+``make handoff`` then gathered both levels' GDS, netlist, SPEF and SDC and
+the partition's LEF and Liberty per corner in ``build/handoff`` with their
+checksums (exit 0).

@@ -155,8 +155,8 @@ The test command, which CI runs, is:
 
     make ci
 
-On this machine it passed from a clean checkout of commit `2f14e73` in 11
-minutes (662 s).
+On this machine it passed from a clean checkout of commit `b083016` in 11
+minutes (657 s).
 
 It runs `signoff` on lock, design, bench, coverage and mutants at the top and
 on lock, design and bench for the partition, the partition flow through

@@ -16,14 +16,17 @@ TOP_PARTITION_VIEWS_ALL := $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB_SLOW) $(TOP_
 
 TOP_PARTITION_GDS      := $(TOP_PARTITION_VIEWS)/fec_partition.gds
 
-# Views that the top is built on up to its third ECO pass: the partition's
-# built tree on placement parasitics (its register mean read 271.5 ps at
-# SS against the SDC's budget of 210 to 250 ps, so the budget alone would
-# misplace every boundary path by some 30 ps). The top's build then runs
-# beside the partition's route, not after it; the third pass (flavour swaps
-# on the final views), the final stage, the stream-out and sign-off read the
-# routed partition's views. The abstract does not depend on the route
-# (views.tcl), and the third pass stops if the two abstracts differ.
+# Views that the top is placed on: the partition's built tree on placement
+# parasitics, so that the top's floorplan, placement and scan chains run
+# beside the partition's route. The tree and every stage after it read the
+# routed partition's views (TOP_PARTITION_VIEWS): a top whose tree and
+# repairs were built on the tree views missed hold by 21.1 ps at SS on the
+# final views (top_signoff_10), since their clock-to-output at SS reads
+# 348.3 ps on the tree view and 298.9 ps on the final view
+# (result_data[41], smallest load), so the repairs saw the partition's
+# outputs 49 ps later than sign-off does. The abstract does not depend on
+# the route (views.tcl), and the tree stage stops if the two abstracts
+# differ.
 TOP_IMPL_VIEWS         ?= $(TOP_PARTITION_VIEWS)/cts_views
 TOP_IMPL_LEF           := $(TOP_IMPL_VIEWS)/fec_partition.lef
 TOP_IMPL_LIB_SLOW      := $(TOP_IMPL_VIEWS)/fec_partition_slow.lib
@@ -76,55 +79,54 @@ $(TOP_BUILD)/4_place.odb: $(call stamp,flow/top/place.tcl) $(TOP_COMMON) $(TOP_S
 $(TOP_BUILD)/4_1_scan.odb: $(call stamp,flow/top/scan_chains.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_DB) $(TOP_BUILD)/4_place.odb
 	$(call top_stage,$(IMPL) $(OPENROAD) -no_init -exit flow/top/scan_chains.tcl,4_1_scan)
 
-# The tree and every stage after it follow the partition's timing views
-# (the partition's tree views up to the third ECO pass)
-$(TOP_BUILD)/4_2_cts.odb: $(call stamp,flow/top/cts.tcl flow/common/clock.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_IMPL_VIEWS_ALL) $(TOP_BUILD)/4_1_scan.odb
-	$(call top_stage,$(IMPL) $(OPENROAD) -no_init -exit flow/top/cts.tcl,4_2_cts)
+# The tree and every stage after it follow the routed partition's views
+$(TOP_BUILD)/4_2_cts.odb: $(call stamp,flow/top/cts.tcl flow/common/clock.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_VIEWS_ALL) $(TOP_IMPL_LEF) $(TOP_BUILD)/4_1_scan.odb
+	cmp $(TOP_IMPL_LEF) $(TOP_PARTITION_LEF)
+	$(call top_stage,$(OPENROAD) -no_init -exit flow/top/cts.tcl,4_2_cts)
 
 $(TOP_BUILD)/4_3_repair.odb: $(call stamp,flow/top/cts_repair.tcl flow/common/hold.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_BUILD)/4_2_cts.odb
-	$(call top_stage,$(IMPL) $(OPENROAD) -no_init -exit flow/top/cts_repair.tcl,4_3_repair)
+	$(call top_stage,$(OPENROAD) -no_init -exit flow/top/cts_repair.tcl,4_3_repair)
 
 # The pictures are drawn offscreen, with no display
 $(TOP_BUILD)/5_groute.odb: $(call stamp,flow/top/groute.tcl flow/top/images.tcl flow/common/hold.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_BUILD)/4_3_repair.odb
-	$(call top_stage,QT_QPA_PLATFORM=offscreen $(IMPL) $(OPENROAD) -no_init -exit flow/top/groute.tcl,5_groute)
+	$(call top_stage,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/top/groute.tcl,5_groute)
 
 $(TOP_BUILD)/5_route.odb: $(call stamp,flow/top/droute.tcl) $(TOP_COMMON) $(TOP_BUILD)/5_groute.odb
-	$(call top_stage,DROUTE_STAGE=5_route FLOW_THREADS=4 DROUTE_END_ITER=8 $(IMPL) $(OPENROAD) -no_init -exit flow/top/droute.tcl,5_route)
+	$(call top_stage,DROUTE_STAGE=5_route FLOW_THREADS=4 DROUTE_END_ITER=8 $(OPENROAD) -no_init -exit flow/top/droute.tcl,5_route)
 
-# Timing repair on the routed database, extracted, on the partition's
-# tree views (first pass); the first pass's design read again on the partition's
+# Timing repair on the routed database, extracted (first pass); the first pass's design read again on the partition's
 # abstract with its grid built again (regrid.tcl) and routed again whole
 # (reroute.tcl, then droute.tcl); a second repair on that route; its design
 # routed again whole in detail (droute.tcl); a third pass of flavour swaps
 # alone, which changes no wire
 $(TOP_BUILD)/5_eco_placed_input.spef: $(call stamp,flow/common/eco_extract.tcl) $(TOP_BUILD)/5_route.odb
 	$(call top_stage,ECO_EXTRACT_DB=$(TOP_BUILD)/5_route.odb ECO_EXTRACT_SPEF=$@ \
-	    $(IMPL) $(OPENROAD) -no_init -exit flow/common/eco_extract.tcl,5_eco_extract)
+	    $(OPENROAD) -no_init -exit flow/common/eco_extract.tcl,5_eco_extract)
 
-$(TOP_BUILD)/5_eco_placed.odb $(TOP_BUILD)/5_eco_placed.def &: $(call stamp,flow/top/eco.tcl flow/common/eco.tcl flow/common/hold.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_IMPL_VIEWS_ALL) $(TOP_BUILD)/5_eco_placed_input.spef
-	$(call top_stage,$(IMPL) $(OPENROAD) -no_init -exit flow/top/eco.tcl,5_eco)
+$(TOP_BUILD)/5_eco_placed.odb $(TOP_BUILD)/5_eco_placed.def &: $(call stamp,flow/top/eco.tcl flow/common/eco.tcl flow/common/hold.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_VIEWS_ALL) $(TOP_BUILD)/5_eco_placed_input.spef
+	$(call top_stage,$(OPENROAD) -no_init -exit flow/top/eco.tcl,5_eco)
 
-$(TOP_BUILD)/5_regrid.odb: $(call stamp,flow/top/regrid.tcl flow/top/grid.tcl) $(TOP_COMMON) $(TOP_IMPL_VIEWS_ALL) $(TOP_BUILD)/5_eco_placed.def
-	$(call top_stage,$(IMPL) $(OPENROAD) -no_init -exit flow/top/regrid.tcl,5_regrid)
+$(TOP_BUILD)/5_regrid.odb: $(call stamp,flow/top/regrid.tcl flow/top/grid.tcl) $(TOP_COMMON) $(TOP_PARTITION_VIEWS_ALL) $(TOP_BUILD)/5_eco_placed.def
+	$(call top_stage,$(OPENROAD) -no_init -exit flow/top/regrid.tcl,5_regrid)
 
 # The first pass's scratch rounds and check rounds had left 225 violations
 # in sign-off's routing check (top_signoff_7); the whole route had left 41.
 # Threads and passes as the detailed route (top_droute_2).
 $(TOP_BUILD)/5_reglobal.odb: $(call stamp,flow/top/reroute.tcl flow/common/eco.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_BUILD)/5_regrid.odb
-	$(call top_stage,FLOW_THREADS=4 $(IMPL) $(OPENROAD) -no_init -exit flow/top/reroute.tcl,5_reroute)
+	$(call top_stage,FLOW_THREADS=4 $(OPENROAD) -no_init -exit flow/top/reroute.tcl,5_reroute)
 
 $(TOP_BUILD)/5_rerouted.odb: $(call stamp,flow/top/droute.tcl flow/common/eco.tcl) $(TOP_COMMON) $(TOP_BUILD)/5_reglobal.odb
-	$(call top_stage,DROUTE_STAGE=5_rerouted FLOW_THREADS=4 DROUTE_END_ITER=8 $(IMPL) $(OPENROAD) -no_init -exit flow/top/droute.tcl,5_rerouted)
+	$(call top_stage,DROUTE_STAGE=5_rerouted FLOW_THREADS=4 DROUTE_END_ITER=8 $(OPENROAD) -no_init -exit flow/top/droute.tcl,5_rerouted)
 
 $(TOP_BUILD)/5_eco2_placed_input.spef: $(call stamp,flow/common/eco_extract.tcl) $(TOP_BUILD)/5_rerouted.odb
 	$(call top_stage,ECO_EXTRACT_DB=$(TOP_BUILD)/5_rerouted.odb ECO_EXTRACT_SPEF=$@ \
-	    $(IMPL) $(OPENROAD) -no_init -exit flow/common/eco_extract.tcl,5_eco2_extract)
+	    $(OPENROAD) -no_init -exit flow/common/eco_extract.tcl,5_eco2_extract)
 
-$(TOP_BUILD)/5_eco2_placed.odb $(TOP_BUILD)/5_eco2_placed.def &: $(call stamp,flow/top/eco.tcl flow/common/eco.tcl flow/common/hold.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_IMPL_VIEWS_ALL) $(TOP_BUILD)/5_eco2_placed_input.spef
-	$(call top_stage,ECO_PASS=2 $(IMPL) $(OPENROAD) -no_init -exit flow/top/eco.tcl,5_eco2)
+$(TOP_BUILD)/5_eco2_placed.odb $(TOP_BUILD)/5_eco2_placed.def &: $(call stamp,flow/top/eco.tcl flow/common/eco.tcl flow/common/hold.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_VIEWS_ALL) $(TOP_BUILD)/5_eco2_placed_input.spef
+	$(call top_stage,ECO_PASS=2 $(OPENROAD) -no_init -exit flow/top/eco.tcl,5_eco2)
 
 $(TOP_BUILD)/5_eco2_routed.odb: $(call stamp,flow/top/droute.tcl flow/common/eco.tcl) $(TOP_COMMON) $(TOP_BUILD)/5_eco2_placed.odb
-	$(call top_stage,DROUTE_STAGE=5_eco2_routed FLOW_THREADS=4 DROUTE_END_ITER=8 $(IMPL) $(OPENROAD) -no_init -exit flow/top/droute.tcl,5_eco2_routed)
+	$(call top_stage,DROUTE_STAGE=5_eco2_routed FLOW_THREADS=4 DROUTE_END_ITER=8 $(OPENROAD) -no_init -exit flow/top/droute.tcl,5_eco2_routed)
 
 # TOP_LAST_ROUTE names the route that the third pass reads. The default,
 # 5_route, takes the first detailed route straight to the flavour swaps, as

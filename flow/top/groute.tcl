@@ -56,19 +56,47 @@ estimate_parasitics -global_routing
 timing_summary "global route" $report
 
 # ----------------------------------------------------------------------------
-# No repair here
+# Slew repair
 # ----------------------------------------------------------------------------
 
-# The route is not repaired. Setup repair on global-route parasitics did
-# not end its first iteration in 30 minutes with scan_en free
+# The global route's parasitics foretell the routed top's slew misses:
+# 203 pins over at SS on them, where sign-off read 204 on the route that
+# followed (top_signoff_10), on placement buffers whose nets the global
+# route takes round the partitions by the west channel (net6690: 87 um of
+# half-perimeter, some 375 um routed, mostly on M2 and M3). repair_design
+# on these parasitics, with the margins of the partition's global route,
+# between incremental markers: in a trial on the input of top_groute_11 it
+# put 407 buffers on 243 nets, the incremental route took 53 s with no
+# overflow, and 3 pins were left over; setup went from -103.4 to -63.1 ps
+# and hold stayed at -14.7 ps (SS). A second round takes what the
+# incremental route leaves.
+#
+# No timing repair here. Setup repair on global-route parasitics did not
+# end its first iteration in 30 minutes with scan_en free
 # (u_partition1/scan_in[2], -393.4 ps, top_groute_6) nor in 12 with it held
 # (22 endpoints, -43.8 ps, top_groute_7). Hold repair between the
 # incremental markers added 8 cells, and global_route -end_incremental then
 # ran over 35 minutes with 91 overflowing gcells without ending
-# (top_groute_8). Hold was repaired on placement parasitics after the tree
-# (cts_repair.tcl); the ECO pass on the routed database's extracted
-# parasitics repairs what is left.
-timing_summary "repair (none)" $report
+# (top_groute_8, on a route that overflowed). Hold was repaired on
+# placement parasitics after the tree (cts_repair.tcl); the flavour swaps
+# of the last ECO pass take what is left.
+proc slew_pins {} {
+    tee -variable text {report_check_types -max_slew -violators}
+    return [regexp -all -line {\(VIOLATED\)} $text]
+}
+puts "slew: [slew_pins] pins over on the global route"
+for {set round 1} {$round <= 2} {incr round} {
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 10
+    detailed_placement -max_displacement {27 40}
+    global_route -end_incremental \
+        -congestion_report_file $out_dir/reports/incremental_congestion_$round.rpt
+    estimate_parasitics -global_routing
+    set over [slew_pins]
+    puts "slew: $over pins over after repair round $round"
+    timing_summary "slew repair $round" $report
+    if {$over == 0} break
+}
 
 check_placement -verbose
 global_connect

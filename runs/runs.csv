@@ -120,3 +120,15 @@ own_checks_7,both,own_checks,-71.9,-109.7,-35.8,,,,2026-12-23,1cfae2f
 top_signoff_10,bearberry_fec,signoff,2.4,,-21.1,,5,5346,2026-12-23,1cfae2f
 partition_signoff_16,fec_partition,signoff,23.5,,-30.6,,0,8421,2026-12-23,1cfae2f
 top_signoff_11,bearberry_fec,signoff,2.4,,-21.1,,5,5346,2026-12-23,1cfae2f
+partition_groute_7,fec_partition,groute,18.8,0.0,6.0,0,,,2026-12-23,c8a6cdd
+top_cts_6,bearberry_fec,cts,,,,,,,2026-12-23,a149ab6+
+top_repair_8,bearberry_fec,repair,11.5,0.0,5.8,,,,2026-12-23,a149ab6+
+top_groute_11,bearberry_fec,groute,-103.4,-3425.9,-14.2,0,,,2026-12-23,a149ab6+
+top_droute_4,bearberry_fec,droute,,,,,9,,2026-12-23,a149ab6+
+top_groute_12,bearberry_fec,groute,-63.1,-1337.4,-14.7,0,,,2026-12-23,a149ab6+
+top_groute_13,bearberry_fec,groute,-63.1,-1337.6,-14.7,0,,,2026-12-23,05673e3
+top_droute_5,bearberry_fec,droute,,,,,9,,2026-12-23,05673e3
+top_eco_6,bearberry_fec,eco,9.2,0.0,-0.8,,,,2026-12-23,05673e3
+top_final_9,bearberry_fec,final,3.9,0,-0.8,,,,2026-12-23,05673e3
+top_signoff_12,bearberry_fec,signoff,4.0,,-0.8,,9,5482,2026-12-23,05673e3
+top_signoff_13,bearberry_fec,signoff,4.0,,-0.8,,9,5482,2026-12-23,05673e3

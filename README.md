@@ -24,46 +24,46 @@ edge, the buses to the far partitions across the near ones on M7.*
 
 ## Status
 
-The design is **not signed off**. The machine was replaced again, and both
-levels were built again from synthesis on 2026-12-22 and 23 from the
-committed sources (flow of commit `1cfae2f`), this time through the
-detailed route, the last ECO pass, fill, the final databases and GDS at
-both levels, and `signoff` was run whole on each level in both modes. Both
-levels route clean or nearly so and meet setup; both miss hold and slew,
-and those misses stand in pending rows (`signoff/pending`) with their
-figures: with the rows both levels read SIGNOFF OPEN (partition_signoff_16,
-top_signoff_11), and the partition read FAIL before its rows
-(partition_signoff_15).
+The design is **not signed off**. Both levels are built to GDS and
+`signoff` runs whole on each level in both modes; every miss stands in a
+pending row (`signoff/pending`) with its figure, and with the rows both
+levels read SIGNOFF OPEN.
+
+* The partition is the build of commit `1cfae2f` (records section 14,
+  partition_eco_13): SIGNOFF OPEN with rows for hold (-30.6 ps at FF, lane
+  0's queue scan paths) and slew (8 pins at SS) (partition_signoff_16).
+  The hold miss was traced to the global route's incremental end, which
+  routed a clock net again round a detour; the global route now repairs in
+  rounds (commit `c8a6cdd`), which on the same input left +18.8 ps of
+  setup and +6.0 ps of hold (partition_groute_7, records section 15). The
+  partition has not been routed in detail with that change.
+* The top was built again on commit `05673e3` from its tree, on the
+  routed partition's views, with slew repair at its global route (records
+  section 15): slew misses fell from 204 pins to 1, hold from -21.1 ps to
+  -0.8 ps at SS, and setup is met (+4.0 ps). It reads SIGNOFF OPEN with
+  rows for routing (9 M6 violations over the west SRAMs, one of them a
+  short between two signal nets), LVS (that short), slack, electrical and
+  the partition's OPEN (top_signoff_13).
 
 The RTL is frozen (commit `f1ad41e`, plan section 2.8). The bench,
-coverage and mutant figures come from the sign-off runs of this build, on
-that RTL, whose bench runs the whole top. The flow figures come from the
-runs named in the table, whose commits `runs/runs.csv` lists; the records
-are `runs/partition_backend.rst` and `runs/top_backend.rst`, section 14.
-Every figure that rests on the typical-only SRAM model or on a partition
-view is an estimate.
-
-The chain is the short one of the previous rebuild, with these changes:
-
-* The partition repairs slew to 70% of the limit at placement and to 80%
-  on the global route's parasitics; its slew misses fell from 100 pins
-  (partition_signoff_13) to 9.
-* The top's global route does not repair (its incremental end stalled),
-  its M6 adjustment is 0.10 where the west ports' buses cross the west
-  LLR SRAMs on M6 alone (overflow 221 gcells at 0.25, 12 at 0.10), and the
-  top goes from its first detailed route straight to the flavour swaps on
-  the partition's final views, as the partition does.
+coverage and mutant figures come from the sign-off runs named, on that
+RTL, whose bench runs the whole top. The flow figures come from the runs
+named in the table, whose commits `runs/runs.csv` lists; the records are
+`runs/partition_backend.rst` and `runs/top_backend.rst`, sections 14 and
+15. Every figure that rests on the typical-only SRAM model or on a
+partition view is an estimate.
 
 The partition took 3 h 25 min from synthesis to its views, 2 h 55 min of
-it in the detailed route (11 threads, no violation after 33 passes); the
-top took 73 minutes of stages beside it, 42 of them in the detailed route
-(4 threads).
+it in the detailed route (11 threads, no violation after 33 passes). The
+top's stages from its tree to GDS took 82 minutes (4 threads), 48 of them
+in the detailed route; its floorplan, placement and scan chains (5
+minutes) run beside the partition's route.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained circulant rate (bench) | at least 0.70 | 0.8169 | partition_signoff_15, top_signoff_10 |
 | Worst layer turnaround, every run (bench) | at most 13 cycles | 13 | partition_signoff_15, top_signoff_10 |
-| Mutants caught, all / control | 85% / 70% | 30 of 30 (one more proved equivalent) / 18 of 20 | top_signoff_10 |
+| Mutants caught, all / control | 85% / 70% | 30 of 30 (one more proved equivalent) / 18 of 20 | top_signoff_10, top_signoff_13 |
 | Circulant rate, schedule simulation | at least 0.70 | 0.8180 (0.8169 in the bench's window) | `runs/schedule_sim.rst` |
 | Partition cells at first synthesis | estimate 20,000 | 45,275 | partition_signoff_15 |
 | Partition routing, DRC, LVS | no violation | 0 router violations after 33 passes; routing, DRC and LVS passed | partition_droute_4, partition_signoff_15 |
@@ -75,14 +75,14 @@ top took 73 minutes of stages beside it, 42 of them in the detailed route
 | Partition register arrivals from its clock pin | 210 to 250 ps | 208.1 to 265.0 ps, mean 220.9 to 221.6 ps in the four copies (flat, SS, extracted) | own_checks_7 |
 | Partition SRAM clock pins | 30 to 40 ps before the register mean | 31.3 and 34.1 ps (placement parasitics) | partition_cts_4 |
 | Scan shift, final netlists | every chain shifts | partition: 4 chains, 7,781 flops; top: 8 chains, 37,412 flops; every bit arrived; both broken netlists fail | `make scan-sim scan-sim-fault` |
-| Top global-route overflow (DR-8) | 0 | 12 gcells (M4 7, M6 5) | top_groute_10 |
-| Top routing | no violation | 5 router violations, M6 spacing to VDD over the west SRAMs (pending row) | top_droute_3, top_signoff_10 |
-| Top DRC, LVS | no violation | 2 M6.S.1 markers at the same place (pending row); LVS passed | top_signoff_10 |
-| Top setup, extracted (SS) | no violation | +2.4 ps | top_final_8, top_signoff_10 |
-| Top hold, extracted | no violation | -21.1 ps at SS (47 endpoints), -8.1 ps at TT, partition outputs into boundary registers (pending row) | top_signoff_10 |
-| Top slew | Liberty limits | 204 pins over at SS (worst 1.237 ns), 176 at TT, 166 at FF (pending row) | top_signoff_10 |
-| Top power, IR drop | IR at most 1% | passed; 156.2 mW | top_signoff_10 |
-| Top sign-off | all pass | SIGNOFF OPEN: 24 passed; routing, drc, slack, electrical and levels open with pending rows (SIGNOFF FAIL in top_signoff_10 on two stale rows, since removed, and the partition's FAIL) | top_signoff_11 |
+| Top global-route overflow (DR-8) | 0 | 0 gcells after the slew repair's two incremental routes (12 in top_groute_10) | top_groute_13 |
+| Top routing | no violation | 9 router violations on M6 over the west SRAMs at the SRAM grid's stack columns: 8 spacing to VDD, 1 short between two signal nets (pending row) | top_droute_5, top_signoff_12 |
+| Top DRC, LVS | no violation | DRC passed on the deck's sample of the die's windows (top_signoff_12's sample had none of the stack columns either); LVS: the 1 short (pending row) | top_signoff_12, top_signoff_13 |
+| Top setup, extracted (SS) | no violation | +4.0 ps (36,146 endpoints) | top_final_9, top_signoff_12 |
+| Top hold, extracted | no violation | -0.8 ps at SS (4 endpoints), met at TT and FF, partition 3's outputs into boundary registers (pending row); -21.1 ps (47 endpoints) in top_signoff_10 | top_signoff_12 |
+| Top slew | Liberty limits | 1 pin over at every corner (wire10921/A, 0.3287 ns at SS) (pending row); 204 at SS in top_signoff_10 | top_signoff_12 |
+| Top power, IR drop | IR at most 1% | passed; 156.4 mW | top_signoff_12 |
+| Top sign-off | all pass | SIGNOFF OPEN: 24 passed; routing, lvs, slack, electrical and levels open with pending rows (SIGNOFF FAIL in top_signoff_12 on a stale DRC row, the short, and the record of the earlier build) | top_signoff_13 |
 | Flat timing across both levels (own check) | no violation | func setup -71.9 ps (SS); hold -35.8 ps (SS), -30.6 ps (FF); shift hold the same | own_checks_7 |
 | Insertion table, DR-1 (own check) | budgets | 14 of 15 segments outside their budgets; partition clock pins 239.2 to 252.4 ps against 282.5 to 297.5 | own_checks_7 |
 | Skew across both levels (own check) | at most 100 ps | 88.0 ps (SS), 65.3 ps (FF) over 37,412 registers | own_checks_7 |
@@ -98,26 +98,28 @@ both records.
 
 ### What is open
 
-* Hold at both levels. In the partition, lane 0's queue scan paths, whose
-  capture leaf buffer reads 49.6 ps at 9.7 fF on the extracted route; why
-  that leaf net's delay grew at the global route was not traced. At the
-  top, the partition outputs into the boundary registers, since the top
-  was balanced to the partition's tree views and the final view's
-  clock-to-output is shorter. Both need a hold repair on the routed
-  database (the first ECO pass of the longer chain) or a fix at their
-  cause.
-* Slew: 9 pins in the partition; 204 at the top, where nothing repairs
-  after the route. At the top's global route, 404 of 5,157 two- and
-  three-pin nets of 40 um or more were routed at over 1.8 times their
-  half-perimeter, going round the partitions by the west channel while M7
-  over the partitions stays lightly used; the cause was not found.
-* The top's five M6 spacing violations over the west SRAMs, and the
-  insertion budgets of DR-1 (the partition clock pins arrive 30 to 45 ps
-  before their budget, the top registers and SRAMs straddle theirs).
-* Flat setup (-71.9 ps at SS) and hold across both levels.
+* Hold. In the partition, lane 0's queue scan paths (-30.6 ps at FF): the
+  fix of the global route (repair rounds) is committed and met at the
+  global route, but the partition has not been routed with it. At the top,
+  4 boundary registers behind partition 3's outputs miss by up to 0.8 ps
+  at SS, with no top cell on the path; the route took 6.8 ps from the
+  repair's margin.
+* Slew: 8 pins in the partition (SS); 1 at the top, the far end of a
+  149 um net that crosses partition 1 from a global-route repair buffer.
+  The global route still takes some nets round the partitions by the west
+  channel (net6690: 87 um of half-perimeter, about 375 um routed), and
+  why it does not cross them on M7 was not found.
+* The top's 9 M6 violations, one of them a short that LVS fails, at the
+  M6 pads of the SRAM grid's stacks over the west SRAMs (one every 0.74
+  um in each M7 strap column, where the buses cross on M6 alone). A
+  sparser SRAM connection is the candidate change; it needs the top built
+  again from its grid.
+* The insertion budgets of DR-1 (the partition clock pins arrive 60 to 70
+  ps before their budget on the final views, the top registers and SRAMs
+  straddle theirs), and flat setup and hold across both levels.
 * `make signoff` from a clean checkout has not been run as one command;
-  its stages ran one by one in this build. `runs/signoff.csv` holds the
-  figures of the last sign-off run of each level.
+  its stages ran one by one. `runs/signoff.csv` holds the figures of the
+  last sign-off run of each level (partition_signoff_16, top_signoff_13).
 
 Known weaknesses: two of the 20 control mutants survive in the top's
 sign-off run (survivor 94, the reset term of a slot clock gate of one
@@ -174,9 +176,9 @@ targets:
 | `make partition-views` | abstract LEF and one Liberty view per corner of the routed partition |
 | `make partition-placed-views` | the same of the placed partition, for the top's constraint check in CI |
 | `make partition-eco`, `make top-eco` | the ECO stage (`flow/common/README.rst`, section 3): at both levels, flavour swaps alone on the first detailed route's extracted parasitics, at the top on the partition's final views (`PARTITION_LAST_ROUTE=eco2_routed` and `TOP_LAST_ROUTE=5_eco2_routed` give the chains of two repairs, each routed again whole, before the swaps) |
-| `make partition-cts-views` | timing views of the partition's built tree on placement parasitics, on which the top is built up to its last ECO pass |
+| `make partition-cts-views` | timing views of the partition's built tree on placement parasitics, on which the top is floorplanned, placed and given its scan chains; its tree and every stage after it read the routed partition's views |
 | `make top-place`, `make top-groute`, `make top-droute`, `make top-final` | the same for `bearberry_fec`; `top-final` streams the GDS with the partition's layout |
-| `make signoff` | both levels to GDS and views, `signoff` on each level, the scan shift simulation and the own checks (`SIGNOFF_RECORD=--record` writes `runs/signoff.csv`); with `-j2` the top is built beside the partition's detailed route |
+| `make signoff` | both levels to GDS and views, `signoff` on each level, the scan shift simulation and the own checks (`SIGNOFF_RECORD=--record` writes `runs/signoff.csv`); with `-j2` the top's floorplan, placement and scan chains run beside the partition's detailed route, and its tree waits for the partition's views |
 | `make handoff` | hand-off views of both levels in `build/handoff` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) with their checksums |
 | `make scan-sim` | scan shift simulation through every chain of both levels' final netlists |
 | `make own-checks` | flat timing, insertion table, skew, utilization, hold-cell area and SLVT share |

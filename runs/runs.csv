@@ -132,3 +132,4 @@ top_eco_6,bearberry_fec,eco,9.2,0.0,-0.8,,,,2026-12-23,05673e3
 top_final_9,bearberry_fec,final,3.9,0,-0.8,,,,2026-12-23,05673e3
 top_signoff_12,bearberry_fec,signoff,4.0,,-0.8,,9,5482,2026-12-23,05673e3
 top_signoff_13,bearberry_fec,signoff,4.0,,-0.8,,9,5482,2026-12-23,05673e3
+own_checks_8,both,own_checks,-44.6,-44.6,-28.1,,,,2026-12-23,05673e3

@@ -72,7 +72,7 @@ minutes) run beside the partition's route.
 | Partition slew | Liberty limits | 8 pins over at SS (worst 0.4147 ns against 0.32), 1 at TT, none at FF (pending row); 63, 27 and 10 in partition_signoff_13 | partition_signoff_15 |
 | Partition clocks, power, IR drop | clock checks, IR at most 1% | passed; 27.9 mW | partition_signoff_15 |
 | Partition sign-off | all pass | SIGNOFF OPEN: 25 passed; slack and electrical open with pending rows (SIGNOFF FAIL before the rows, partition_signoff_15) | partition_signoff_16 |
-| Partition register arrivals from its clock pin | 210 to 250 ps | 208.1 to 265.0 ps, mean 220.9 to 221.6 ps in the four copies (flat, SS, extracted) | own_checks_7 |
+| Partition register arrivals from its clock pin | 210 to 250 ps | 208.1 to 265.6 ps, mean 220.9 to 222.2 ps in the four copies (flat, SS, extracted) | own_checks_8 |
 | Partition SRAM clock pins | 30 to 40 ps before the register mean | 31.3 and 34.1 ps (placement parasitics) | partition_cts_4 |
 | Scan shift, final netlists | every chain shifts | partition: 4 chains, 7,781 flops; top: 8 chains, 37,412 flops; every bit arrived; both broken netlists fail | `make scan-sim scan-sim-fault` |
 | Top global-route overflow (DR-8) | 0 | 0 gcells after the slew repair's two incremental routes (12 in top_groute_10) | top_groute_13 |
@@ -83,10 +83,10 @@ minutes) run beside the partition's route.
 | Top slew | Liberty limits | 1 pin over at every corner (wire10921/A, 0.3287 ns at SS) (pending row); 204 at SS in top_signoff_10 | top_signoff_12 |
 | Top power, IR drop | IR at most 1% | passed; 156.4 mW | top_signoff_12 |
 | Top sign-off | all pass | SIGNOFF OPEN: 24 passed; routing, lvs, slack, electrical and levels open with pending rows (SIGNOFF FAIL in top_signoff_12 on a stale DRC row, the short, and the record of the earlier build) | top_signoff_13 |
-| Flat timing across both levels (own check) | no violation | func setup -71.9 ps (SS); hold -35.8 ps (SS), -30.6 ps (FF); shift hold the same | own_checks_7 |
-| Insertion table, DR-1 (own check) | budgets | 14 of 15 segments outside their budgets; partition clock pins 239.2 to 252.4 ps against 282.5 to 297.5 | own_checks_7 |
-| Skew across both levels (own check) | at most 100 ps | 88.0 ps (SS), 65.3 ps (FF) over 37,412 registers | own_checks_7 |
-| Utilization, hold cells, SLVT (own checks) | hold under 10%, SLVT at most 32% | partition 63.7%, 4.98%, 22.9%; top 27.0%, 6.21%, 6.8% | own_checks_7 |
+| Flat timing across both levels (own check) | no violation | func setup -44.6 ps (SS, scan_in[0] into partition 0); hold -28.1 ps (SS, the input vld_data[309]), -30.6 ps (FF, inside every partition copy); shift hold the same; -71.9 and -35.8 ps in own_checks_7 | own_checks_8 |
+| Insertion table, DR-1 (own check) | budgets | 14 of 15 segments outside their budgets; partition clock pins 234.8 to 254.4 ps against 282.5 to 297.5; any sink at most 538.0 ps against 595 (met) | own_checks_8 |
+| Skew across both levels (own check) | at most 100 ps | 94.0 ps (SS), 75.6 ps (FF) over 37,412 registers | own_checks_8 |
+| Utilization, hold cells, SLVT (own checks) | hold under 10%, SLVT at most 32% | partition 63.7%, 4.98%, 22.9%; top 27.7%, 6.29%, 5.7% | own_checks_8 |
 
 The cell count is 2.3 times the specification's estimate. The planned sizes
 were corrected to the measured counts, and the partition outline was
@@ -114,9 +114,9 @@ both records.
   um in each M7 strap column, where the buses cross on M6 alone). A
   sparser SRAM connection is the candidate change; it needs the top built
   again from its grid.
-* The insertion budgets of DR-1 (the partition clock pins arrive 60 to 70
-  ps before their budget on the final views, the top registers and SRAMs
-  straddle theirs), and flat setup and hold across both levels.
+* The insertion budgets of DR-1 (the partition clock pins arrive 28 to 48
+  ps before their budget, the top registers and SRAMs straddle theirs),
+  and flat setup and hold across both levels (own_checks_8).
 * `make signoff` from a clean checkout has not been run as one command;
   its stages ran one by one. `runs/signoff.csv` holds the figures of the
   last sign-off run of each level (partition_signoff_16, top_signoff_13).

@@ -9,7 +9,8 @@
 #
 # signoff runs every mode of a level (func and shift) in one run. The top's run reads the
 # partition's report, so the partition runs first, and a failed verdict does not stop the top's
-# run. The target fails at its end unless each level's verdict is PASS or OPEN.
+# run. The target fails at its end unless each level's verdict is PASS or OPEN and every own
+# check passed.
 
 SIGNOFF_JOBS   ?= 8
 SIGNOFF_RECORD ?=
@@ -22,7 +23,11 @@ signoff: signoff-partition signoff-top signoff-own
 	    verdict=$$(grep -h "^SIGNOFF " $(SIGNOFF_LOGS)/$$level.log | tail -1); \
 	    echo "$$level: $${verdict:-no verdict}"; \
 	    case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) failed=1 ;; esac; \
-	done; test -z "$$failed"
+	done; \
+	own=$$(tail -1 $(SIGNOFF_LOGS)/own_checks.log); \
+	echo "$${own:-own checks: no status}"; \
+	case "$$own" in "own checks: exit 0") ;; *) failed=1 ;; esac; \
+	test -z "$$failed"
 
 signoff-partition: partition-gds partition-views
 	mkdir -p $(SIGNOFF_LOGS)
@@ -34,6 +39,12 @@ signoff-top: top-final signoff-partition
 	set -o pipefail; signoff run signoff/bearberry_fec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
 	    --out $(BUILD)/signoff/bearberry_fec 2>&1 | tee $(SIGNOFF_LOGS)/bearberry_fec.log || true
 
-# The own checks read the final views of both levels
+# The own checks read the final views of both levels. Every one runs (-k)
+# where one before it fails: without -k, the clean build of signoff_make_1
+# stopped at the first failing check (flat timing, which fails while the
+# design misses hold), and the checks after it did not run. The target's
+# last step reports their status with the two verdicts.
 signoff-own: partition-gds top-final
-	$(MAKE) scan-sim scan-sim-fault own-checks own-checks-fault
+	mkdir -p $(SIGNOFF_LOGS)
+	set -o pipefail; $(MAKE) -k scan-sim scan-sim-fault own-checks own-checks-fault 2>&1 \
+	    | tee $(SIGNOFF_LOGS)/own_checks.log; echo "own checks: exit $$?" >> $(SIGNOFF_LOGS)/own_checks.log

@@ -133,3 +133,7 @@ top_final_9,bearberry_fec,final,3.9,0,-0.8,,,,2026-12-23,05673e3
 top_signoff_12,bearberry_fec,signoff,4.0,,-0.8,,9,5482,2026-12-23,05673e3
 top_signoff_13,bearberry_fec,signoff,4.0,,-0.8,,9,5482,2026-12-23,05673e3
 own_checks_8,both,own_checks,-44.6,-44.6,-28.1,,,,2026-12-23,05673e3
+signoff_make_1,both,make_signoff,,,,,,,2026-12-23,a149ab6
+partition_signoff_17,fec_partition,signoff,23.5,,-30.6,,0,8421,2026-12-23,a149ab6
+top_signoff_14,bearberry_fec,signoff,2.4,,-21.1,,5,5346,2026-12-23,a149ab6
+own_checks_9,both,own_checks,-71.9,-109.7,-35.8,,,,2026-12-23,a149ab6

@@ -18,7 +18,7 @@ pins on the south edge.*
 ![bearberry_fec routed](runs/images/top_routed.png)
 
 *`bearberry_fec` after its detailed route, the flavour swaps and fill (run
-top_final_8, signed off as top_signoff_10): four partitions, the LLR SRAM
+top_final_9, signed off as top_signoff_13): four partitions, the LLR SRAM
 band between P1 and P2 with two SRAMs at each end, every port on the west
 edge, the buses to the far partitions across the near ones on M7.*
 
@@ -44,13 +44,24 @@ levels read SIGNOFF OPEN.
   rows for routing (9 M6 violations over the west SRAMs, one of them a
   short between two signal nets), LVS (that short), slack, electrical and
   the partition's OPEN (top_signoff_13).
+* `make -j2 signoff SIGNOFF_RECORD=--record` ran as one command from a
+  clean checkout of commit `a149ab6` (signoff_make_1, records section 16
+  of `runs/top_backend.rst`): it built both levels from their sources to
+  GDS with the flow of `1cfae2f` in 4 h 47 min beside other runs, and
+  repeated every figure of that build (partition_signoff_17 and
+  top_signoff_14, both SIGNOFF OPEN; `runs/signoff.csv` came out as
+  committed). Its own checks stopped at the first failing one (flat
+  timing), since they were called without `-k`; they ran after it on the
+  same build (own_checks_9) with the earlier figures, and `make signoff`
+  now runs them all. The top's rows of `runs/signoff.csv` were then
+  rewritten by top_signoff_13.
 
 The RTL is frozen (commit `f1ad41e`, plan section 2.8). The bench,
 coverage and mutant figures come from the sign-off runs named, on that
 RTL, whose bench runs the whole top. The flow figures come from the runs
 named in the table, whose commits `runs/runs.csv` lists; the records are
-`runs/partition_backend.rst` and `runs/top_backend.rst`, sections 14 and
-15. Every figure that rests on the typical-only SRAM model or on a
+`runs/partition_backend.rst` and `runs/top_backend.rst`, sections 14 to
+16. Every figure that rests on the typical-only SRAM model or on a
 partition view is an estimate.
 
 The partition took 3 h 25 min from synthesis to its views, 2 h 55 min of
@@ -117,9 +128,10 @@ both records.
 * The insertion budgets of DR-1 (the partition clock pins arrive 28 to 48
   ps before their budget, the top registers and SRAMs straddle theirs),
   and flat setup and hold across both levels (own_checks_8).
-* `make signoff` from a clean checkout has not been run as one command;
-  its stages ran one by one. `runs/signoff.csv` holds the figures of the
-  last sign-off run of each level (partition_signoff_16, top_signoff_13).
+* `make signoff` from a clean checkout ran on `a149ab6`, before the
+  changes of `c8a6cdd`, `05673e3` and `939db41`; the top of `05673e3` was
+  built stage by stage on the earlier build's placement, and a build of
+  the present commit from a clean checkout has not been run.
 
 Known weaknesses: two of the 20 control mutants survive in the top's
 sign-off run (survivor 94, the reset term of a slot clock gate of one
@@ -157,8 +169,8 @@ The test command, which CI runs, is:
 
     make ci
 
-On this machine it passed from a clean checkout of commit `b083016` in 11
-minutes (657 s).
+On this machine it passed from a clean checkout of commit `f408dc9` in 16
+minutes (986 s, beside other runs).
 
 It runs `signoff` on lock, design, bench, coverage and mutants at the top and
 on lock, design and bench for the partition, the partition flow through

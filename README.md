@@ -169,8 +169,8 @@ The test command, which CI runs, is:
 
     make ci
 
-On this machine it passed from a clean checkout of commit `f408dc9` in 16
-minutes (986 s, beside other runs).
+On this machine it passed from a clean checkout of commit `982f29e` in 12
+minutes (712 s).
 
 It runs `signoff` on lock, design, bench, coverage and mutants at the top and
 on lock, design and bench for the partition, the partition flow through

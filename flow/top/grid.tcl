@@ -46,8 +46,14 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells fec_partition
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
 
-# SRAM supply pins are M4 stripes, under M7 straps that cross them.
+# SRAM supply pins are M4 stripes, under M7 straps that cross them. The
+# stacks' M5 and M6 metal is put on the routing tracks (-ongrid): off the
+# tracks, their M6 pads (one every 0.768 um in each strap column, 16 nm off
+# an M6 track) left 9 violations in the detailed route over the west SRAMs,
+# where the buses cross on M6 alone, one of them a short between two signal
+# nets (top_droute_5); on the tracks the route of the whole top ended with
+# none (top_droute_6).
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $kit_sram -halo {2 2 2 2}
-add_pdn_connect -grid srams -layers {M4 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid srams -layers {M4 M7} -cut_pitch {0.08 0.08} -ongrid {M5 M6}
 
 pdngen

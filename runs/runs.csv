@@ -137,3 +137,9 @@ signoff_make_1,both,make_signoff,,,,,,,2026-12-23,a149ab6
 partition_signoff_17,fec_partition,signoff,23.5,,-30.6,,0,8421,2026-12-23,a149ab6
 top_signoff_14,bearberry_fec,signoff,2.4,,-21.1,,5,5346,2026-12-23,a149ab6
 own_checks_9,both,own_checks,-71.9,-109.7,-35.8,,,,2026-12-23,a149ab6
+top_cts_7,bearberry_fec,cts,,,,,,,2026-12-23,91c58c2
+top_repair_9,bearberry_fec,repair,15.7,0.0,5.6,,,,2026-12-23,91c58c2
+top_groute_14,bearberry_fec,groute,-45.7,-195.1,-19.4,0,,,2026-12-23,91c58c2
+top_droute_6,bearberry_fec,droute,,,,,0,,2026-12-23,91c58c2
+top_eco_7,bearberry_fec,eco,6.7,0.0,-18.5,,,,2026-12-23,91c58c2
+top_final_10,bearberry_fec,final,-2.1,-2.1,-16.5,,,,2026-12-23,91c58c2

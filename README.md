@@ -61,7 +61,7 @@ coverage and mutant figures come from the sign-off runs named, on that
 RTL, whose bench runs the whole top. The flow figures come from the runs
 named in the table, whose commits `runs/runs.csv` lists; the records are
 `runs/partition_backend.rst` and `runs/top_backend.rst`, sections 14 to
-16. Every figure that rests on the typical-only SRAM model or on a
+17. Every figure that rests on the typical-only SRAM model or on a
 partition view is an estimate.
 
 The partition took 3 h 25 min from synthesis to its views, 2 h 55 min of
@@ -121,10 +121,12 @@ both records.
   channel (net6690: 87 um of half-perimeter, about 375 um routed), and
   why it does not cross them on M7 was not found.
 * The top's 9 M6 violations, one of them a short that LVS fails, at the
-  M6 pads of the SRAM grid's stacks over the west SRAMs (one every 0.74
-  um in each M7 strap column, where the buses cross on M6 alone). A
-  sparser SRAM connection is the candidate change; it needs the top built
-  again from its grid.
+  M6 pads of the SRAM grid's stacks over the west SRAMs, which sat 16 nm
+  off the M6 tracks. With the stacks on the tracks (commit `91c58c2`) a
+  build of the top from its grid routed with no violation (top_droute_6),
+  but its route left hold at -16.5 ps (SS) and setup at -2.1 ps
+  (top_final_10), and `signoff` was not run on it; the signed-off top
+  (top_signoff_13) has the grid before that change (records section 17).
 * The insertion budgets of DR-1 (the partition clock pins arrive 28 to 48
   ps before their budget, the top registers and SRAMs straddle theirs),
   and flat setup and hold across both levels (own_checks_8).

@@ -171,8 +171,8 @@ The test command, which CI runs, is:
 
     make ci
 
-On this machine it passed from a clean checkout of commit `982f29e` in 12
-minutes (712 s).
+On this machine it passed from a clean checkout of commit `70838bf` in 12
+minutes (740 s).
 
 It runs `signoff` on lock, design, bench, coverage and mutants at the top and
 on lock, design and bench for the partition, the partition flow through

@@ -52,8 +52,13 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
 # an M6 track) left 9 violations in the detailed route over the west SRAMs,
 # where the buses cross on M6 alone, one of them a short between two signal
 # nets (top_droute_5); on the tracks the route of the whole top ended with
-# none (top_droute_6).
+# none (top_droute_6). On the tracks, a cut pitch of 80 nm put the V4
+# cuts of a stack on adjacent M5 tracks, 24 nm apart against the deck's
+# 33 (V4.S.1-2-3, 2,418 violations in top_signoff_15, which the router does
+# not check); at 96 nm, two M5 tracks, pdngen on one SRAM under these straps
+# put them 56 nm apart, with V6 at 48 nm (45 wanted) and M5 and M6 still on
+# the tracks.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $kit_sram -halo {2 2 2 2}
-add_pdn_connect -grid srams -layers {M4 M7} -cut_pitch {0.08 0.08} -ongrid {M5 M6}
+add_pdn_connect -grid srams -layers {M4 M7} -cut_pitch {0.096 0.096} -ongrid {M5 M6}
 
 pdngen

@@ -298,6 +298,46 @@ proc eco_buffer_slew {cell} {
     return $count
 }
 
+# Detailed route of a database whose changed nets, and their neighbours',
+# have lost their wires. A pin that the router cannot reach stops it with
+# DRT-1231 on a net that was not touched (top_eco_route_2 at
+# u_llr_memory.skid_data[930] D, partition_eco_route_1 at
+# result_data[68]$_DFF_P_/SI). The error names the pin only in the log,
+# so the log is captured: the named pin's cell and the cells within
+# reach_um of it lose their nets' wires too, the incremental global route
+# gives those nets guides again, and the route runs again, up to tries
+# times; after that the design is routed whole on its guides.
+# Returns the number of routes run.
+proc eco_detailed_route {block route_options reach_um tries} {
+    for {set try 1} {$try <= $tries} {incr try} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$route_options} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            return $try
+        }
+        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
+            error "detailed route stopped: $message"
+        }
+        set slash [string last / $pin]
+        set inst_name [string range $pin 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "DRT-1231 names $pin, whose cell is not in the database"
+        }
+        global_route -start_incremental
+        lassign [eco_unroute $block [list $inst] $reach_um] cells neighbours nets
+        global_route -end_incremental -allow_congestion
+        puts "ECO: route $try stopped at $pin without access; its cell and $neighbours cells beside it lost the wires of $nets nets"
+    }
+    puts "ECO: the route stopped at a pin without access $tries times, every wire removed: [eco_strip_routes $block 0] nets"
+    detailed_route {*}$route_options
+    return [expr {$tries + 1}]
+}
+
 # Every signal and clock wire removed, and with guides 1 every guide too,
 # so that the stage after the first ECO pass routes the whole design again
 # (flow/partition/reroute.tcl, flow/top/reroute.tcl). Supply nets and their

@@ -65,15 +65,11 @@ if {[count_open_supply_pins] > 0} {
 
 # A pin that the router still cannot reach stops it (DRT-1231: the scan
 # input of result_data[68] in the second pass of partition_eco_route_1,
-# 82 minutes in). The error names the pin only in the log, so the design
-# is then routed again whole on the guides of this session.
-if {[catch {detailed_route -output_drc $build_dir/reports/eco_route_drc.rpt -verbose 1} message]} {
-    if {![string match *DRT-1231* $message]} {
-        error $message
-    }
-    puts "ECO: the route stopped at a pin without access, every wire removed: [eco_strip_routes $block 0] nets"
-    detailed_route -output_drc $build_dir/reports/eco_route_drc.rpt -verbose 1
-}
+# 82 minutes in): its cell and the cells within 1 um lose their wires and
+# the route runs again, twice at most, then the design is routed whole on
+# its guides (eco_detailed_route).
+set route_options [list -output_drc $build_dir/reports/eco_route_drc.rpt -verbose 1]
+puts "ECO: [eco_detailed_route $block $route_options 1.0 3] detailed routes run"
 set drc_file [open $build_dir/reports/eco_route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
 close $drc_file

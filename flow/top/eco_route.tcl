@@ -71,20 +71,13 @@ if {[count_open_supply_pins] > 0} {
     error "supply pins without a net"
 }
 
-# A pin that the router cannot reach stops it (DRT-1231 at
-# u_llr_memory.skid_data[930] D in the first pass of top_eco_route_2,
-# with every net within 1 um unrouted). The error names the pin only in
-# the log, so the design is then routed again whole on this session's
-# guides.
+# A pin that the router cannot reach stops it (DRT-1231): its cell and
+# the cells within 1 um lose their wires and the route runs again, twice
+# at most, then the design is routed whole on its guides
+# (eco_detailed_route).
 set_routing_layers -signal M2-M7 -clock M4-M7
 set route_options [list -droute_end_iter 8 -output_drc $out_dir/reports/5_eco_route_drc.rpt -verbose 1]
-if {[catch {detailed_route {*}$route_options} message]} {
-    if {![string match *DRT-1231* $message]} {
-        error $message
-    }
-    puts "ECO: the route stopped at a pin without access, every wire removed: [eco_strip_routes $block 0] nets"
-    detailed_route {*}$route_options
-}
+puts "ECO: [eco_detailed_route $block $route_options 1.0 3] detailed routes run"
 set drc_file [open $out_dir/reports/5_eco_route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
 close $drc_file

@@ -91,8 +91,12 @@ $(TOP_BUILD)/4_3_repair.odb: $(call stamp,flow/top/cts_repair.tcl flow/common/ho
 $(TOP_BUILD)/5_groute.odb: $(call stamp,flow/top/groute.tcl flow/top/images.tcl flow/common/hold.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_BUILD)/4_3_repair.odb
 	$(call top_stage,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/top/groute.tcl,5_groute)
 
+# Router threads, pinned: a route repeats exactly at a fixed count. 8 since
+# the top's route runs after the partition's, with the cores free
+TOP_ROUTE_THREADS := 8
+
 $(TOP_BUILD)/5_route.odb: $(call stamp,flow/top/droute.tcl) $(TOP_COMMON) $(TOP_BUILD)/5_groute.odb
-	$(call top_stage,DROUTE_STAGE=5_route FLOW_THREADS=4 DROUTE_END_ITER=8 $(OPENROAD) -no_init -exit flow/top/droute.tcl,5_route)
+	$(call top_stage,DROUTE_STAGE=5_route FLOW_THREADS=$(TOP_ROUTE_THREADS) DROUTE_END_ITER=8 $(OPENROAD) -no_init -exit flow/top/droute.tcl,5_route)
 
 # Timing repair on the routed database, extracted (first pass); the first pass's design read again on the partition's
 # abstract with its grid built again (regrid.tcl) and routed again whole
@@ -113,10 +117,10 @@ $(TOP_BUILD)/5_regrid.odb: $(call stamp,flow/top/regrid.tcl flow/top/grid.tcl) $
 # in sign-off's routing check (top_signoff_7); the whole route had left 41.
 # Threads and passes as the detailed route (top_droute_2).
 $(TOP_BUILD)/5_reglobal.odb: $(call stamp,flow/top/reroute.tcl flow/common/eco.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_BUILD)/5_regrid.odb
-	$(call top_stage,FLOW_THREADS=4 $(OPENROAD) -no_init -exit flow/top/reroute.tcl,5_reroute)
+	$(call top_stage,FLOW_THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) -no_init -exit flow/top/reroute.tcl,5_reroute)
 
 $(TOP_BUILD)/5_rerouted.odb: $(call stamp,flow/top/droute.tcl flow/common/eco.tcl) $(TOP_COMMON) $(TOP_BUILD)/5_reglobal.odb
-	$(call top_stage,DROUTE_STAGE=5_rerouted FLOW_THREADS=4 DROUTE_END_ITER=8 $(OPENROAD) -no_init -exit flow/top/droute.tcl,5_rerouted)
+	$(call top_stage,DROUTE_STAGE=5_rerouted FLOW_THREADS=$(TOP_ROUTE_THREADS) DROUTE_END_ITER=8 $(OPENROAD) -no_init -exit flow/top/droute.tcl,5_rerouted)
 
 $(TOP_BUILD)/5_eco2_placed_input.spef: $(call stamp,flow/common/eco_extract.tcl) $(TOP_BUILD)/5_rerouted.odb
 	$(call top_stage,ECO_EXTRACT_DB=$(TOP_BUILD)/5_rerouted.odb ECO_EXTRACT_SPEF=$@ \
@@ -126,7 +130,7 @@ $(TOP_BUILD)/5_eco2_placed.odb $(TOP_BUILD)/5_eco2_placed.def &: $(call stamp,fl
 	$(call top_stage,ECO_PASS=2 $(OPENROAD) -no_init -exit flow/top/eco.tcl,5_eco2)
 
 $(TOP_BUILD)/5_eco2_routed.odb: $(call stamp,flow/top/droute.tcl flow/common/eco.tcl) $(TOP_COMMON) $(TOP_BUILD)/5_eco2_placed.odb
-	$(call top_stage,DROUTE_STAGE=5_eco2_routed FLOW_THREADS=4 DROUTE_END_ITER=8 $(OPENROAD) -no_init -exit flow/top/droute.tcl,5_eco2_routed)
+	$(call top_stage,DROUTE_STAGE=5_eco2_routed FLOW_THREADS=$(TOP_ROUTE_THREADS) DROUTE_END_ITER=8 $(OPENROAD) -no_init -exit flow/top/droute.tcl,5_eco2_routed)
 
 # Hold and slew repair on the extracted route, whose changed nets and their
 # neighbours' are routed again in the routed database (eco_route.tcl): on
@@ -138,7 +142,7 @@ $(TOP_BUILD)/5_eco_route_input.spef: $(call stamp,flow/common/eco_extract.tcl) $
 	    $(OPENROAD) -no_init -exit flow/common/eco_extract.tcl,5_eco_route_extract)
 
 $(TOP_BUILD)/5_eco_route.odb: $(call stamp,flow/top/eco_route.tcl flow/common/eco.tcl flow/common/hold.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_VIEWS_ALL) $(TOP_BUILD)/5_eco_route_input.spef
-	$(call top_stage,FLOW_THREADS=4 $(OPENROAD) -no_init -exit flow/top/eco_route.tcl,5_eco_route)
+	$(call top_stage,FLOW_THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) -no_init -exit flow/top/eco_route.tcl,5_eco_route)
 
 # TOP_LAST_ROUTE names the route that the third pass reads. The default,
 # 5_route, takes the first detailed route straight to the flavour swaps, as

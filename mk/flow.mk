@@ -122,8 +122,10 @@ $(PARTITION_BUILD)/eco_route_input.spef: $(call stamp,flow/common/eco_extract.tc
 	$(call run_stage,ECO_EXTRACT_DB=$(PARTITION_BUILD)/droute.odb ECO_EXTRACT_SPEF=$@ \
 	    $(OPENROAD) -no_init -exit flow/common/eco_extract.tcl,eco_route_extract)
 
+# 6 threads, pinned, so that it runs beside the top's stages
+ECO_ROUTE_THREADS := 6
 $(PARTITION_BUILD)/eco_route.odb: $(call stamp,flow/partition/eco_route.tcl flow/common/eco.tcl) $(PARTITION_BACK) $(PARTITION_SDC) $(PARTITION_BUILD)/eco_route_input.spef
-	$(call run_stage,$(OPENROAD) -no_init -exit flow/partition/eco_route.tcl,eco_route)
+	$(call run_stage,FLOW_THREADS=$(ECO_ROUTE_THREADS) $(OPENROAD) -no_init -exit flow/partition/eco_route.tcl,eco_route)
 
 # Third pass: threshold-voltage flavour swaps alone on that route's
 # extracted parasitics, so that no wire changes.

@@ -40,7 +40,7 @@ TOP_PARTITION_DB       ?= $(TOP_PARTITION_VIEWS)/placed.odb
 export TOP_BUILD TOP_RTL TOP_PARTITION_LEF TOP_PARTITION_LIB_SLOW TOP_PARTITION_LIB_FAST TOP_PARTITION_DB
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-scan top-cts top-repair top-groute top-droute top-eco \
-        top-final top-early
+        top-final top-early top-views
 
 top-synth:     $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -173,6 +173,16 @@ TOP_GDS_STREAM = $(call stream_gds,bearberry_fec,$(TOP_BUILD)/6_final.def,$(TOP_
 
 $(TOP_BUILD)/6_final.gds: $(call stamp,mk/gds.mk) $(TOP_BUILD)/6_final.def $(TOP_PARTITION_LEF) $(TOP_PARTITION_GDS)
 	$(call top_stage,$(TOP_GDS_STREAM),6_gds)
+
+# Hand-off abstract and timing views of the top, one corner per session
+TOP_ROUTED := $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef
+top-views: $(TOP_BUILD)/bearberry_fec.lef $(TOP_BUILD)/bearberry_fec_fast.lib $(TOP_BUILD)/bearberry_fec_typical.lib
+
+$(TOP_BUILD)/bearberry_fec.lef $(TOP_BUILD)/bearberry_fec_slow.lib &: $(call stamp,flow/top/abstract.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_VIEWS_ALL) $(TOP_ROUTED)
+	$(call top_stage,VIEW_CORNER=slow $(OPENROAD) -no_init -exit flow/top/abstract.tcl,6_views_slow)
+
+$(TOP_BUILD)/bearberry_fec_%.lib: $(call stamp,flow/top/abstract.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_VIEWS)/fec_partition_%.lib $(TOP_ROUTED)
+	$(call top_stage,VIEW_CORNER=$* $(OPENROAD) -no_init -exit flow/top/abstract.tcl,6_views_$*)
 
 # Routed wire per layer over the near partitions
 $(TOP_BUILD)/reports/near_partition_wires.txt: $(call stamp,flow/top/wire_lengths.tcl) $(TOP_BUILD)/6_final.odb

@@ -17,7 +17,9 @@ HANDOFF_CORNERS := slow typical fast
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,fec_partition.gds fec_partition.lef \
                    $(foreach corner,$(HANDOFF_CORNERS),fec_partition_$(corner).lib) \
-                   fec_partition.v fec_partition.spef bearberry_fec.gds bearberry_fec.v bearberry_fec.spef \
+                   fec_partition.v fec_partition.spef bearberry_fec.gds bearberry_fec.lef \
+                   $(foreach corner,$(HANDOFF_CORNERS),bearberry_fec_$(corner).lib) \
+                   bearberry_fec.v bearberry_fec.spef \
                    insertion_table.rst)
 HANDOFF_SDCS  := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level).$(mode).$(corner).sdc)))
@@ -47,6 +49,10 @@ $(HANDOFF)/fec_partition.v: $(HANDOFF_PARTITION_SOURCE)/final.v | $(HANDOFF)
 $(HANDOFF)/fec_partition.spef: $(HANDOFF_PARTITION_SOURCE)/final.spef | $(HANDOFF)
 	cp $< $@
 $(HANDOFF)/bearberry_fec.gds: $(HANDOFF_TOP_SOURCE)/6_final.gds | $(HANDOFF)
+	cp $< $@
+$(HANDOFF)/bearberry_fec.lef: $(HANDOFF_TOP_SOURCE)/bearberry_fec.lef | $(HANDOFF)
+	cp $< $@
+$(HANDOFF)/bearberry_fec_%.lib: $(HANDOFF_TOP_SOURCE)/bearberry_fec_%.lib | $(HANDOFF)
 	cp $< $@
 $(HANDOFF)/bearberry_fec.v: $(HANDOFF_TOP_SOURCE)/6_final.v | $(HANDOFF)
 	cp $< $@

@@ -108,12 +108,14 @@ Every file of the folder is listed below.
         "fec_partition.v": "partition netlist, physical-only cells left out",
         "fec_partition.spef": "partition parasitics, the kit's one RC corner",
         "bearberry_fec.gds": "top layout with the partition layout merged",
+        "bearberry_fec.lef": "top abstract (pins on the west edge, obstructions)",
         "bearberry_fec.v": "top netlist, partitions as instances of ``fec_partition``",
         "bearberry_fec.spef": "top parasitics, the kit's one RC corner",
         "insertion_table.rst": "clock insertion against the budgets, both levels at SS",
     }
     for corner, tag in CORNERS.items():
         descriptions[f"fec_partition_{corner}.lib"] = f"partition timing model at {tag}"
+        descriptions[f"bearberry_fec_{corner}.lib"] = f"top timing model at {tag}, func mode"
     for level in LEVELS:
         for mode in MODES:
             for corner in CORNERS:

@@ -39,6 +39,11 @@ proc read_top_views {} {
 proc read_flow_constraints {} {
     read_sdc_strict constraints/bearberry_fec.func.sdc
     unset_case_analysis [get_ports scan_en]
+
+    # The partition views carry no slew limit on their inputs, so the
+    # kit's 320 ps is set on the design: sign-off read u_partition0's
+    # scan_in[0] at 491 ps after the route, which no repair had seen
+    set_max_transition 320 [current_design]
 }
 
 # One line of slack at both corners, printed and appended to a report

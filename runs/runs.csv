@@ -164,3 +164,4 @@ top_repair_11,bearberry_fec,cts_repair,-192.1,-375.6,5.4,,,,2026-12-23,ebcae68+
 own_checks_10,bearberry_fec,own_checks,,,,,,,2026-12-23,ebcae68
 top_signoff_15,bearberry_fec,signoff,2.6,,-19.2,,2418,5490,2026-12-23,ebcae68
 top_signoff_16,bearberry_fec,signoff,2.6,,-19.2,,2418,5490,2026-12-23,ebcae68
+partition_cts_trial_1,fec_partition,cts_repair,32.9,0,3.5,,,10606,2026-12-23,9d4d1ca+

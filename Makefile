@@ -12,9 +12,10 @@ BUILD       := build
 all: bench
 
 help:
-	@echo "make cases        regenerate tests/cases from the reference model"
-	@echo "make bench        build the testbench and run every bench run"
-	@echo "make ci           the checks that CI runs"
+	@echo "make cases            regenerate tests/cases from the reference model"
+	@echo "make bench            build the testbench and run every bench run"
+	@echo "make bench-conflicts  count the interface's conflict and reset cases in every run"
+	@echo "make ci               the checks that CI runs"
 
 # Content stamps of the sources
 # A stage is redone when a source's content changes, not its date. A stamp is

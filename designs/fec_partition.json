@@ -28,7 +28,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=reset", "+test=degree10", "+test=rails", "+test=turbo", "+test=backpressure +seed=1", "+test=backpressure +seed=2 +case=small", "+test=zsweep", "+test=hazards", "+test=illegal", "+test=backpressure +seed=3 +case=zsweep", "+test=reset +seed=3 +case=turbo"]
+    "plusargs": ["+test=workload", "+test=reset", "+test=degree10", "+test=rails", "+test=turbo", "+test=backpressure +seed=1", "+test=backpressure +seed=2 +case=small", "+test=zsweep", "+test=hazards +case=hazards,meets", "+test=illegal", "+test=backpressure +seed=3 +case=zsweep", "+test=reset +seed=3 +case=turbo"]
   },
   "spec": "doc/partition_interface.rst",
   "model": "model/fec_model.py",

@@ -133,16 +133,59 @@ After a reset a program loads every LLR address that it reads (VLOAD or
 RSTORE), starts each codeword with ``init`` set and writes each vector
 register before it reads it.
 
-The testbench resets the slot at the start of every run, with ``rst_n``
+The testbench resets the slot at the start of every case, with ``rst_n``
 low for five edges, and presents an operation and a load word in the first
-cycle after the reset ends, so that they are taken at edge B + 2. It
-checks that ``op_ready``, ``vld_ready`` and ``vst_valid`` stay 0 and
-``status`` reads 0 through the reset, and that both ready outputs are 1
-after edge B + 1. The runs ``+test=reset`` (case ``small``) and
-``+test=reset +seed=3 +case=turbo`` reset the slot in mid-traffic, after a
-quarter to three quarters of the case's operations with the store port
-under back-pressure and ``rst_n`` low for 3 to 6 edges, and then play the
-whole case again from the first cycle after the reset.
+cycle after every reset, so that they are taken at edge B + 2. It checks
+that ``op_ready``, ``vld_ready`` and ``vst_valid`` stay 0 and ``status``
+reads 0 through the reset, and that both ready outputs are 1 after edge
+B + 1. From edge A + 1 to edge B both inputs offer a transfer and
+``vst_ready`` is 1.
+
+The runs reset and reset turbo (section 5.6) reset the slot in mid-traffic,
+after a quarter to three quarters of the case's operations with the store
+port under back-pressure and ``rst_n`` low for 3 to 6 edges, and then play
+the whole case again from the first cycle after the reset. At edge A they
+offer an operation and a load word where the port is free, and keep
+``vst_ready`` at 0.
+
+The case meets in run hazards resets the slot twice, each time once the
+operations before it have finished. At edge A of each reset an illegal
+operation and a load word are taken. The status checks after both resets,
+and a VLOAD and VSTORE after the first, show that they were discarded. The
+first reset has ``rst_n`` low for three edges and meets a layer open, the
+saturation, sequence error and done0 bits set, a configuration of Z = 40,
+offset 3 and one layer, and four store words held at the port, of which the
+first is taken at edge A. The second has ``rst_n`` low for four edges and
+meets one clean layer counted for codeword 1 and one store word held and
+not taken. After the first reset the case uses the configuration before any
+CONFIG. After both it reads LLR addresses and check-message entries written
+before the reset, and after the second it needs two more clean layers to
+set done1.
+
+The reset cases and the runs that meet them are listed in the following
+table.
+
+==============================================  ====================================
+Case                                            Bench runs
+==============================================  ====================================
+reset in mid-traffic, operations in flight in   reset, reset turbo
+the top and the partitions
+``rst_n`` low for exactly three edges           reset turbo, hazards (meets)
+operation taken at edge A                       reset, reset turbo, hazards (meets)
+load word taken at edge A                       reset, hazards (meets)
+store word taken at edge A, store word held     hazards (meets)
+at edge A and not taken, store words in the
+skid at the reset
+layer open and columns held at the reset        reset, hazards (meets)
+sticky status bits set at the reset             reset, reset turbo, hazards (meets)
+done flag and clean-layer count at the reset    hazards (meets)
+configuration after a reset, before any CONFIG  hazards (meets)
+LLR and check-message memory kept               hazards (meets)
+no transfer from edge A + 1 to edge B + 1, and  every run
+no ``issue_valid`` while a partition is in
+reset
+first transfers at edge B + 2                   every run
+==============================================  ====================================
 
 2.3 Scan shift
 --------------
@@ -415,69 +458,120 @@ conditions above. This also holds for a CONFIG packet with an invalid field.
 At most one operation leaves decode in a cycle, so two operations never
 meet there, and the order of any two is their program order. The table
 lists every case where two requests meet on one address or resource, with
-its outcome. A request that waits is tried again in every cycle, and every
-later operation waits behind it. Write-backs go on while the stream waits.
+its outcome and the bench runs that meet it (section 5.6). A request that
+waits is tried again in every cycle, and every later operation waits behind
+it. Write-backs go on while the stream waits.
 
-======================  ======================================  ======================================
-Resource                Requests                                Outcome
-======================  ======================================  ======================================
-LLR bank                write-back and a read or a vector load  the write-back goes first, the other
-                        write in the same bank                  waits one cycle
-LLR banks               write-back in one bank, read or vector  both in the same cycle
-                        load write in the other
-LLR address             read, VLOAD, RSTORE or UPDATE of an     waits until the write-back is written,
-                        address with an UPDATE or RSTORE in     then reads or overwrites the new value
-                        flight
-LLR address             read or UPDATE after a VLOAD of the     no wait, the read returns the loaded
-                        same address                            word
-LLR address             VLOAD after a read of the same address  no wait, the read returns the old value
-LLR address             any access to an address made pending   discarded, sequence error
-                        by the open layer
-load port               VLOAD with no load word held            waits for the word
-load port               load words with no VLOAD                held, two at most, then ``vld_ready``
-                                                                is 0
-check-message port      entry read three frames after any       the read waits one frame
-                        entry write
-check-message entry     read one or two frames after a write    waits, and from the fourth frame after
-                        of the same entry                       the write it returns the written value
-check-message entry     MLOAD of the open layer's entry         discarded, sequence error
-check-message entry     MSTORE to the open layer's entry        written, the layer's messages keep the
-                                                                old entry, and the layer's own write
-                                                                replaces the stored value
-check-message entry     MSTORE after an MLOAD of the same       no wait, the load returns the old
-                        entry                                   value
-vector register         operation reading a register that the   no wait, the read returns the new
-                        operation before it writes              value
-vector register         BUTTERFLY with ra equal to rb           the second result is written, and both
-                                                                results count for saturation
-vector register         register number at or above the count   reads 0, writes nothing
-layer states            last UPDATE while three finished        the last UPDATE waits
-                        layers wait for write-back
-write-back distance     last UPDATE whose first write-back      the last UPDATE waits
-                        would land more than 13 cycles after
-                        its read
-lane column buffer      UPDATE while 18 columns are held        waits; cannot occur, at most 16 are
-                                                                held
-write-back path         RSTORE while columns are held           RSTORE waits until none is held
-configuration           CONFIG or CLEAR with earlier            waits until 9 frames after the last
-                        operations in flight                    issue or write-back pop
-configuration           CONFIG while store words wait at the    no wait, the words were formed with
-                        store port                              the earlier Z
-store port              VSTORE while four store words are not   the VSTORE waits
-                        yet taken
-store port              ``vst_ready`` low                       the word is held unchanged
-op or load port         skid buffer full                        ready is 0, nothing is taken
-decode                  discarded operation while a wait        leaves decode at once
-                        condition holds
-status                  read while a sticky bit is set          no effect, the bit stays until CLEAR
-                                                                or reset
-status                  a sticky bit set and cleared at one     the set wins; cannot occur through
-                        edge                                    operations (section 6.2)
-done flag               restart and the end of a layer of the   the restart acts first, then the layer
-                        same codeword in one write-back         counts
-reset                   transfer at edge A                      taken, then discarded (section 2.2)
-reset                   operations and store words in flight    discarded (section 2.2)
-======================  ======================================  ======================================
+===================  ==================================  ==================================  ==============================
+Resource             Requests                            Outcome                             Bench runs
+===================  ==================================  ==================================  ==============================
+LLR bank             write-back and a read or a vector   the write-back goes first, the      every run
+                     load write in the same bank         other waits one cycle
+LLR banks            write-back in one bank, read or     both in the same cycle              every run but lanes
+                     vector load write in the other
+LLR address          read, VLOAD, RSTORE or UPDATE of    waits until the write-back is       read: lanes, hazards; VLOAD:
+                     an address with an UPDATE in        written, then reads or overwrites   hazards, backpressure; RSTORE:
+                     flight                              the new value                       hazards (meets); UPDATE:
+                                                                                             workload, zsweep
+LLR address          read, VLOAD, RSTORE or UPDATE of    waits until the write-back is       read: turbo, hazards; VLOAD,
+                     an address with an RSTORE in        written, then reads or overwrites   RSTORE, UPDATE: hazards
+                     flight                              the new value                       (meets)
+LLR address          read or UPDATE after a VLOAD of     no wait, the read returns the       turbo, lanes, hazards
+                     the same address                    loaded word
+LLR address          VLOAD after a read of the same      no wait, the read returns the old   hazards (meets)
+                     address                             value
+LLR address          any access to an address made       discarded, sequence error           illegal
+                     pending by the open layer
+load port            VLOAD with no load word held        waits for the word                  every run but lanes
+load port            load words with no VLOAD            held, two at most, then             every run
+                                                         ``vld_ready`` is 0
+check-message port   entry read three frames after any   the read waits one frame            turbo, hazards, backpressure
+                     entry write                                                             zsweep
+check-message entry  read one or two frames after a      waits, and from the fourth frame    MLOAD after MSTORE: turbo;
+                     write of the same entry             after the write it returns the      MLOAD after a layer: hazards;
+                                                         written value                       UPDATE after either: hazards
+                                                                                             (meets)
+check-message entry  MLOAD of the open layer's entry     discarded, sequence error           illegal
+check-message entry  MSTORE to the open layer's entry    written, the layer's messages keep  hazards, backpressure
+                                                         the old entry, and the layer's own
+                                                         write replaces the stored value
+check-message entry  MSTORE after an MLOAD of the same   no wait, the load returns the old   hazards (meets)
+                     entry                               value
+vector register      operation reading a register that   no wait, the read returns the new   turbo, hazards, which between
+                     the operation before it writes      value                               them meet every pair of
+                                                                                             BUTTERFLY, RLOAD or MLOAD and
+                                                                                             BUTTERFLY, RSTORE or MSTORE
+vector register      BUTTERFLY with ra equal to rb       the second result is written, and   hazards (meets)
+                                                         both results count for saturation
+vector register      register number at or above the     reads 0, writes nothing             hazards (meets)
+                     count
+layer states         last UPDATE while three finished    the last UPDATE waits               degree10
+                     layers wait for write-back
+write-back distance  last UPDATE whose first write-back  the last UPDATE waits               workload, degree10, zsweep
+                     would land more than 13 cycles
+                     after its read
+lane column buffer   UPDATE while 18 columns are held    waits; cannot occur, at most 16     no run, counted 0 in every run
+                                                         are held
+write-back path      RSTORE while columns are held       RSTORE waits until none is held     rails, hazards (meets)
+configuration        CONFIG or CLEAR with earlier        waits until 9 frames after the      CONFIG: zsweep, turbo,
+                     operations in flight                last issue or write-back pop        hazards; CLEAR: turbo, illegal
+configuration        CONFIG while store words wait at    no wait, the words were formed      hazards (meets), reset turbo
+                     the store port                      with the earlier Z
+store port           VSTORE while four store words are   the VSTORE waits                    every run but lanes
+                     not yet taken
+store port           ``vst_ready`` low                   the word is held unchanged          backpressure, backpressure
+                                                                                             zsweep, reset turbo, hazards
+                                                                                             (meets)
+op or load port      skid buffer full                    ready is 0, nothing is taken        every run
+decode               discarded operation while a wait    leaves decode at once               illegal
+                     condition holds
+status               read while a sticky bit is set      no effect, the bit stays until      turbo, lanes, hazards (meets),
+                                                         CLEAR or reset                      by their status checks
+status               a sticky bit set and cleared at     the set wins; cannot occur through  no run, counted 0 in every run
+                     one edge                            operations (section 6.2)
+done flag            restart and the end of a layer of   the restart acts first, then the    workload, lanes, zsweep, each
+                     the same codeword in one            layer counts                        with the flag set
+                     write-back
+reset                transfer at edge A                  taken, then discarded (section      operation: reset, reset turbo,
+                                                         2.2)                                hazards (meets); load word:
+                                                                                             reset, hazards (meets); store
+                                                                                             word: hazards (meets)
+reset                operations and store words in       discarded (section 2.2)             operations: reset, reset
+                     flight                                                                  turbo; store words: hazards
+                                                                                             (meets)
+===================  ==================================  ==================================  ==============================
+
+5.6 Bench runs
+--------------
+
+The bench runs named in sections 2.2 and 5.5 are listed in the following
+table. A run that plays several cases resets the slot before each one.
+
+===================  ================================================  ===================================
+Run                  Plusargs                                          Cases
+===================  ================================================  ===================================
+workload             ``+test=workload``                                workload
+reset                ``+test=reset``                                   small, reset in mid-traffic
+degree10             ``+test=degree10``                                degree10
+rails                ``+test=rails``                                   rails
+turbo                ``+test=turbo``                                   turbo
+backpressure         ``+test=backpressure +seed=1``                    hazards, with store back-pressure
+                                                                       and gaps at the input ports
+lanes                ``+test=lanes``                                   written by the bench
+zsweep               ``+test=zsweep``                                  zsweep
+hazards              ``+test=hazards +case=hazards,meets``             hazards, then meets
+illegal              ``+test=illegal``                                 illegal
+backpressure zsweep  ``+test=backpressure +seed=3 +case=zsweep``       zsweep, as backpressure
+reset turbo          ``+test=reset +seed=3 +case=turbo``, with         turbo, reset in mid-traffic
+                     ``+verilator+rand+reset+2 +verilator+seed+3``
+===================  ================================================  ===================================
+
+``make bench-conflicts`` builds the bench with a counter bound to each case
+of the tables in sections 2.2 and 5.5, runs every bench run, and fails when
+no run meets a case that can occur or a run meets one that cannot. Every
+run named in those tables is one that it counts for the case, except in the
+row of a status read while a sticky bit is set, which rests on the status
+checks of the cases named there.
 
 6. Registers
 ============

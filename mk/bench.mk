@@ -48,3 +48,24 @@ bench: $(BENCH_PROGRAM)
 	done < $(BENCH_DIR)/plusargs.txt; \
 	printf '%-40s %6d ms\n' "all runs" "$$(( ($$(date +%s%N) - total_start) / 1000000 ))"; \
 	exit $$failed
+
+# Conflict counts
+# A second build binds counters into the RTL, which the bench itself must
+# not reach, and runs every bench run through it. It fails when a case of
+# the interface's conflict and reset tables is met by no run, or when one
+# that cannot occur is counted.
+CONFLICT_DIR     := build/bench_conflicts
+CONFLICT_MONITOR := tests/conflicts/conflict_monitor.sv
+CONFLICT_PROGRAM := $(CONFLICT_DIR)/obj/V$(BENCH_TOP)
+
+.PHONY: bench-conflicts
+
+$(CONFLICT_PROGRAM): $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) $(CONFLICT_MONITOR) design.json
+	@mkdir -p $(CONFLICT_DIR)
+	verilator $(subst $(BENCH_DIR)/obj,$(CONFLICT_DIR)/obj,$(VERILATOR_BENCH_FLAGS)) \
+	    $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) $(CONFLICT_MONITOR) > $(CONFLICT_DIR)/verilator.log 2>&1 \
+	    || { tail -n 40 $(CONFLICT_DIR)/verilator.log; exit 1; }
+
+bench-conflicts: $(CONFLICT_PROGRAM)
+	python3 tests/conflicts/conflict_table.py --program $(CONFLICT_PROGRAM) --period $(BENCH_PERIOD) \
+	    --logs $(CONFLICT_DIR)/logs

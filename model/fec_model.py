@@ -153,6 +153,19 @@ class Slot:
         self.loads = []
         self.stores = []
 
+    def reset(self):
+        """A reset between operations. Both memories are kept. The registers are
+        kept too, although the slot leaves them undefined, so a case writes
+        them before it reads them again."""
+        self.z = 64
+        self.offset = 0
+        self.layers = 32
+        self.saturation = False
+        self.sequence_error = False
+        self.done = [False, False]
+        self.clean = [0, 0]
+        self.layer = None
+
     @property
     def active(self):
         return np.arange(LANES) < self.z
@@ -320,10 +333,13 @@ class Slot:
         self.write_register(rb, saturate(second))
 
 
-def run(operations, loads=(), registers=VECTOR_REGISTERS):
-    """Executes operation words in program order; returns (store words, status)."""
+def run(operations, loads=(), registers=VECTOR_REGISTERS, resets=()):
+    """Executes operation words in program order, with a reset before each
+    operation index in resets; returns (store words, status)."""
     slot = Slot(registers)
     slot.loads = [word_to_lanes(word) if isinstance(word, int) else np.asarray(word) for word in loads]
-    for word in operations:
+    for index, word in enumerate(operations):
+        if index in resets:
+            slot.reset()
         slot.execute(word)
     return [lanes_to_word(store) for store in slot.stores], slot.status

@@ -12,17 +12,30 @@ import bg2
 import fec_model as fm
 import scheduler
 
-CASES = ("workload", "degree10", "rails", "turbo", "zsweep", "hazards", "illegal", "small")
+CASES = ("workload", "degree10", "rails", "turbo", "zsweep", "hazards", "illegal", "small", "meets")
 
 
 class Builder(scheduler.Stream):
     def __init__(self):
         super().__init__()
         self.checkpoints = []
+        self.resets = []
+        self.discarded = []
 
     def check_status(self):
         """Status check once every operation so far has finished."""
         self.checkpoints.append((len(self.operations), self.slot.status))
+
+    def reset(self, edges, held=0, taken=False):
+        """Reset once every operation so far has finished. The store words of
+        the last held VSTOREs wait at the port, and the first of them is taken
+        at the reset's first edge when taken is set; the others are discarded."""
+        stores = len(self.slot.stores)
+        expected = stores - held - len(self.discarded)
+        self.resets.append((len(self.operations), len(self.loads), expected, edges, int(taken)))
+        self.discarded.extend(range(stores - held + int(taken and held > 0), stores))
+        self.slot.reset()
+        self.intake = type(self.intake)()
 
     def op(self, opcode, **fields):
         self.place(fm.encode(opcode, **{name: int(value) for name, value in fields.items()}))
@@ -447,31 +460,192 @@ def small():
     return scheduler.decode_stream(64, codewords, maximum_iterations=3)
 
 
+def meets():
+    """Requests that meet on an address, an entry or a register, and resets within the case."""
+    rng = np.random.default_rng(109)
+    stream = Builder()
+    stream.op(fm.CONFIG, z=64, offset=1, layers=32)
+    for address in range(24):
+        stream.vload(address, random_lanes(rng))
+    for register in range(8):
+        stream.op(fm.RLOAD, address=register, shift=rng.integers(0, 64), ra=register)
+
+    # LLR addresses with an RSTORE or UPDATE in flight
+    stream.op(fm.RSTORE, address=16, ra=0)
+    stream.vload(16, random_lanes(rng))
+    stream.op(fm.RSTORE, address=17, ra=1)
+    stream.op(fm.RSTORE, address=17, ra=2)
+    stream.op(fm.RSTORE, address=18, ra=3)
+    stream.layer([18, 19], rng.integers(0, 64, 2), 0, init=1)
+    stream.layer([20, 21], rng.integers(0, 64, 2), 1, init=1)
+    stream.op(fm.RSTORE, address=21, ra=4)
+    for address in range(16, 22):
+        stream.op(fm.VSTORE, address=address, shift=0)
+
+    # Vector loads right after a read of the same address
+    stream.op(fm.VSTORE, address=4, shift=5)
+    stream.vload(4, random_lanes(rng))
+    stream.op(fm.RLOAD, address=5, shift=9, ra=5)
+    stream.vload(5, random_lanes(rng))
+    stream.op(fm.BUTTERFLY, address=6, shift=3, ra=6, rb=7, step=1)
+    stream.vload(6, random_lanes(rng))
+    for address in (4, 5, 6):
+        stream.op(fm.VSTORE, address=address, shift=0)
+    store_registers(stream, 24, range(5, 8))
+
+    # Entry reads one and two frames after a layer wrote the entry
+    stream.layer([8, 9], rng.integers(0, 64, 2), 2, init=1)
+    stream.layer([10, 11], rng.integers(0, 64, 2), 2, init=0)
+    stream.layer([12], rng.integers(0, 64, 1), 3, init=1)
+    stream.op(fm.NOP)
+    stream.layer([13, 14], rng.integers(0, 64, 2), 3, init=0)
+
+    # A layer reading the entry that an MSTORE has just written, then an
+    # MSTORE right after an MLOAD of the same entry
+    store_entry(stream, 4, entry_lanes(rng), 100)
+    stream.layer([15, 22], rng.integers(0, 64, 2), 4, init=0)
+    stream.op(fm.MLOAD, entry=4, group=1)
+    stream.op(fm.MSTORE, entry=4, group=0)
+    store_registers(stream, 28, range(4, 8))
+    stream.op(fm.MLOAD, entry=4, group=1)
+    store_registers(stream, 32, range(4, 8))
+    for address in range(8, 16):
+        stream.op(fm.VSTORE, address=address, shift=0)
+    stream.op(fm.VSTORE, address=22, shift=0)
+
+    # Registers read by the operation right after the one that writes them
+    stream.op(fm.BUTTERFLY, address=0, shift=3, ra=0, rb=1, step=1)
+    stream.op(fm.BUTTERFLY, address=1, shift=7, ra=1, rb=2, step=0)
+    stream.op(fm.RLOAD, address=2, shift=11, ra=3)
+    stream.op(fm.RSTORE, address=36, ra=3)
+    stream.op(fm.MLOAD, entry=2, group=0)
+    stream.op(fm.BUTTERFLY, address=3, shift=1, ra=2, rb=5, step=1)
+    store_registers(stream, 40)
+    stream.op(fm.VSTORE, address=36, shift=0)
+
+    # BUTTERFLY with ra equal to rb, saturating in lanes 0 to 3
+    metric = random_lanes(rng, -20, 20)
+    metric[:4] = -128
+    stream.vload(48, metric)
+    stream.op(fm.CLEAR, clear=1)
+    stream.op(fm.BUTTERFLY, address=48, shift=0, ra=4, rb=4, step=1)
+    stream.check_status()
+    stream.op(fm.CLEAR, clear=1)
+    stream.op(fm.BUTTERFLY, address=23, shift=2, ra=5, rb=5, step=0)
+    stream.check_status()
+
+    # Register numbers at or above the count, and a saturating result that
+    # goes to one of them
+    stream.op(fm.RLOAD, address=3, shift=2, ra=12)
+    stream.op(fm.BUTTERFLY, address=5, shift=0, ra=9, rb=1, step=1)
+    stream.op(fm.RSTORE, address=49, ra=10)
+    stream.op(fm.MSTORE, entry=5, group=3)
+    stream.op(fm.MLOAD, entry=4, group=2)
+    store_registers(stream, 40)
+    stream.op(fm.VSTORE, address=49, shift=0)
+    stream.op(fm.MLOAD, entry=5, group=1)
+    store_registers(stream, 40, range(4, 8))
+    rail = np.zeros(fm.LANES, np.int64)
+    rail[:4] = -128
+    stream.vload(50, rail)
+    rail[:4] = 127
+    stream.vload(51, rail)
+    stream.op(fm.RLOAD, address=50, shift=0, ra=0)
+    stream.op(fm.CLEAR, clear=1)
+    stream.op(fm.BUTTERFLY, address=51, shift=0, ra=0, rb=12, step=1)
+    if not stream.slot.saturation:
+        raise AssertionError("the butterfly into register 12 did not saturate")
+    stream.check_status()
+    store_registers(stream, 40, range(1))
+
+    # A reset with a layer open, sticky bits and done0 set, a changed
+    # configuration and four store words held, the first taken at its first
+    # edge. The CONFIG after the stores meets their words at the port.
+    store_entry(stream, 7, entry_lanes(rng), 100)
+    for address in range(52, 56):
+        stream.vload(address, rng.integers(60, 101, fm.LANES))
+    stream.op(fm.CONFIG, z=48, offset=2, layers=1)
+    stream.layer([52, 53], rng.integers(0, 48, 2), 6, init=1)
+    if not stream.slot.done[0]:
+        raise AssertionError("the clean layer did not set done0")
+    stream.place(12 << 92)
+    for address in range(4):
+        stream.op(fm.VSTORE, address=address, shift=40)
+    stream.op(fm.CONFIG, z=40, offset=3, layers=1)
+    stream.op(fm.UPDATE, address=54, shift=3, entry=7, column=0, first=1, init=1)
+    stream.reset(3, held=4, taken=True)
+
+    # Z, the offset, status and the open layer as after reset, both memories kept
+    stream.op(fm.NOP)
+    stream.check_status()
+    stream.op(fm.UPDATE, address=55, shift=0, column=1, last=1)
+    stream.check_status()
+    stream.op(fm.CLEAR, clear=2)
+    stream.vload(56, random_lanes(rng))
+    stream.op(fm.VSTORE, address=56, shift=0)
+    stream.op(fm.VSTORE, address=8, shift=50)
+    for address in (52, 53, 54, 16, 17):
+        stream.op(fm.VSTORE, address=address, shift=0)
+    stream.layer([54, 55], rng.integers(0, 64, 2), 7, init=0)
+    stream.op(fm.VSTORE, address=54, shift=0)
+    stream.op(fm.VSTORE, address=55, shift=0)
+    stream.op(fm.MLOAD, entry=6, group=0)
+    store_registers(stream, 40, range(4))
+
+    # A reset with one clean layer counted and a store word held and not taken
+    for address in range(57, 63):
+        stream.vload(address, rng.integers(60, 101, fm.LANES))
+    stream.op(fm.CONFIG, z=64, offset=0, layers=2)
+    stream.layer([57, 58], rng.integers(0, 64, 2), 8, init=1, codeword=1)
+    stream.op(fm.VSTORE, address=57, shift=0)
+    stream.reset(4, held=1, taken=False)
+
+    # The count starts again, so done1 needs two more clean layers
+    stream.op(fm.CONFIG, z=64, offset=0, layers=2)
+    stream.layer([59, 60], rng.integers(0, 64, 2), 8, init=0, codeword=1)
+    stream.check_status()
+    if stream.slot.done[1]:
+        raise AssertionError("done1 set by one layer after the reset")
+    stream.layer([61, 62], rng.integers(0, 64, 2), 8, init=0, codeword=1)
+    stream.check_status()
+    if not stream.slot.done[1]:
+        raise AssertionError("two clean layers did not set done1")
+    for address in range(57, 63):
+        stream.op(fm.VSTORE, address=address, shift=0)
+    return stream
+
+
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
 
-def statuses_after(operations, loads, counts):
+def statuses_after(operations, loads, counts, resets=()):
     """Model status after the first count operations, for each count."""
     slot = fm.Slot()
     slot.loads = [fm.word_to_lanes(word) for word in loads]
     statuses = []
     done = 0
     for count in counts:
-        for word in operations[done:count]:
-            slot.execute(word)
+        for index in range(done, count):
+            if index in resets:
+                slot.reset()
+            slot.execute(operations[index])
         done = count
         statuses.append(slot.status)
     return statuses
 
 
 def write_case(directory, stream):
-    stores, status = fm.run(stream.operations, stream.loads)
+    resets = getattr(stream, "resets", [])
+    discarded = set(getattr(stream, "discarded", []))
+    reset_counts = [reset[0] for reset in resets]
+    stores, status = fm.run(stream.operations, stream.loads, resets=reset_counts)
     if stores != [fm.lanes_to_word(word) for word in stream.slot.stores] or status != stream.slot.status:
         raise AssertionError(f"{directory.name}: model runs disagree")
+    stores = [word for index, word in enumerate(stores) if index not in discarded]
     checkpoints = getattr(stream, "checkpoints", [])
     counts = [count for count, _ in checkpoints]
-    if statuses_after(stream.operations, stream.loads, counts) != [value for _, value in checkpoints]:
+    if statuses_after(stream.operations, stream.loads, counts, reset_counts) != [value for _, value in checkpoints]:
         raise AssertionError(f"{directory.name}: model runs disagree at a status check")
     updates = sum(fm.field(word, "opcode") == fm.UPDATE for word in stream.operations)
     directory.mkdir(parents=True, exist_ok=True)
@@ -485,6 +659,8 @@ def write_case(directory, stream):
         handle.write(f"{status:08x}\n{fm.STATUS_STICKY_MASK:08x}\n")
     with open(directory / "checks.txt", "w") as handle:
         handle.writelines(f"{count} {value:08x} {fm.STATUS_STICKY_MASK:08x}\n" for count, value in checkpoints)
+    with open(directory / "resets.txt", "w") as handle:
+        handle.writelines(" ".join(str(value) for value in reset) + "\n" for reset in resets)
     with open(directory / "updates.txt", "w") as handle:
         handle.write(f"{updates}\n")
     return len(stream.operations), len(stream.loads), len(stores), status

@@ -23,6 +23,10 @@ module bearberry_fec_tb;
     localparam int     TURNAROUND_MIN  = 7;
     localparam int     TURNAROUND_MAX  = 13;
 
+    // A reset within a case waits this long after the last operation, so
+    // that every operation before it has finished.
+    localparam longint RESET_QUIET     = 24;
+
     localparam logic [3:0] OPCODE_CONFIG = 4'd1;
     localparam logic [3:0] OPCODE_CLEAR  = 4'd2;
     localparam logic [3:0] OPCODE_UPDATE = 4'd3;
@@ -103,6 +107,13 @@ module bearberry_fec_tb;
     int           check_count [$];
     logic [31:0]  check_status [$];
     logic [31:0]  check_mask [$];
+    int           reset_operations [$];
+    int           reset_loads [$];
+    int           reset_stores [$];
+    int           reset_edges [$];
+    bit           reset_store_taken [$];
+    string        case_names [$];
+    bit           run_has_layers;
 
     // ------------------------------------------------------------------------
     // Traffic settings
@@ -140,6 +151,9 @@ module bearberry_fec_tb;
     bit           present_all;
     int           edges_after_reset;
     bit           reset_offers;
+    int           reset_next;
+    int           reset_op_index;
+    int           reset_load_index;
 
     // Progress
     longint       last_progress;
@@ -240,6 +254,45 @@ module bearberry_fec_tb;
         $fclose(handle);
     endtask
 
+    // Each line gives the operations, load words and store words before a
+    // reset, the edges at which rst_n is low, and whether the first store
+    // word held at the port is taken at the reset's first edge.
+    task automatic read_resets();
+        int handle;
+        int count;
+        int loads;
+        int stores;
+        int edges;
+        int taken;
+        reset_operations.delete();
+        reset_loads.delete();
+        reset_stores.delete();
+        reset_edges.delete();
+        reset_store_taken.delete();
+        handle = open_case_file("resets.txt");
+        if (handle == 0) begin
+            fail($sformatf("cannot open tests/cases/%s/resets.txt", case_name));
+        end
+        while ($fscanf(handle, "%d %d %d %d %d", count, loads, stores, edges, taken) == 5) begin
+            if (count < 1 || count >= operations.size() || loads > load_words.size() || stores > store_words.size() ||
+                edges < 3 || taken > 1) begin
+                fail($sformatf("reset %0d outside the case", reset_operations.size()));
+            end
+            if (reset_operations.size() > 0 && count <= reset_operations[$]) begin
+                fail($sformatf("reset %0d is out of order", reset_operations.size()));
+            end
+            reset_operations.push_back(count);
+            reset_loads.push_back(loads);
+            reset_stores.push_back(stores);
+            reset_edges.push_back(edges);
+            reset_store_taken.push_back(taken[0]);
+        end
+        if (!$feof(handle)) begin
+            fail($sformatf("unreadable reset %0d in resets.txt", reset_operations.size()));
+        end
+        $fclose(handle);
+    endtask
+
     task automatic load_case();
         int          handle;
         logic [95:0] operation;
@@ -285,8 +338,9 @@ module bearberry_fec_tb;
         end
         $fclose(handle);
 
-        // Status checks within the case
+        // Status checks and resets within the case
         read_checks();
+        read_resets();
 
         count_operations();
 
@@ -295,8 +349,9 @@ module bearberry_fec_tb;
             fail($sformatf("ops.hex has %0d updates, updates.txt says %0d", case_updates, expected_updates));
         end
 
-        $display("case %s: %0d operations, %0d updates, %0d load words, %0d store words",
-                 case_name, operations.size(), case_updates, load_words.size(), store_words.size());
+        $display("case %s: %0d operations, %0d updates, %0d load words, %0d store words, %0d resets",
+                 case_name, operations.size(), case_updates, load_words.size(), store_words.size(),
+                 reset_operations.size());
     endtask
 
     task automatic count_operations();
@@ -423,6 +478,7 @@ module bearberry_fec_tb;
         check_count.delete();
         check_status.delete();
         check_mask.delete();
+        reset_operations.delete();
         lane_status = 32'h0000_0001;
         patterns = '{LANE_SATURATING, LANE_CROSSING, LANE_NEGATIVE};
 
@@ -546,7 +602,12 @@ module bearberry_fec_tb;
     // a port that accepted or offered one in reset would show. The offers
     // stay up to the last edge of the reset, and the play presents its own
     // from the first cycle after it.
-    task automatic apply_reset(input int low_edges);
+    //
+    // A reset in traffic also offers an operation and a load word at edge 0,
+    // and either takes the store word held there or leaves it. The operation
+    // is illegal and the load word is not in the case, so either one would
+    // show if it survived the reset.
+    task automatic apply_reset(input int low_edges, input bit in_traffic, input bit store_taken);
         for (int edge_index = 0; edge_index <= low_edges; edge_index++) begin
             clock_step();
             if (edge_index >= 1) begin
@@ -555,7 +616,28 @@ module bearberry_fec_tb;
             if (edge_index >= 2) begin
                 check_quiet();
             end
-            if (edge_index == 0) begin
+            if (edge_index == 0 && in_traffic) begin
+                rst_n = 1'b0;
+                if (op_taken || !op_valid) begin
+                    op_valid = 1'b1;
+                    op_data  = RESET_OPERATION;
+                end
+                if (load_taken || !vld_valid) begin
+                    vld_valid = 1'b1;
+                    vld_data  = RESET_WORD;
+                end
+                op_taken   = 1'b0;
+                load_taken = 1'b0;
+                vst_ready  = store_taken;
+                if (store_taken) begin
+                    if (seen_vst_valid !== 1'b1) begin
+                        fail("no store word is held at the first edge of the reset");
+                    end
+                    compare_store();
+                    store_count++;
+                end
+            end
+            else if (edge_index == 0) begin
                 rst_n     = 1'b0;
                 op_valid  = 1'b0;
                 vld_valid = 1'b0;
@@ -591,6 +673,9 @@ module bearberry_fec_tb;
         load_taken         = 1'b0;
         store_held         = 1'b0;
         store_stall        = 0;
+        reset_next         = 0;
+        reset_op_index     = 0;
+        reset_load_index   = 0;
         idle_run           = 0;
         idle_start         = 0;
         updates_accepted   = 0;
@@ -685,6 +770,10 @@ module bearberry_fec_tb;
                 next_ready = chance(55);
             end
         end
+        // Store words of the last operations before a reset wait at the port
+        if (reset_next < reset_operations.size() && store_count >= reset_stores[reset_next]) begin
+            next_ready = 1'b0;
+        end
         vst_ready = next_ready;
 
         // Transfer
@@ -712,12 +801,22 @@ module bearberry_fec_tb;
         return check_next < check_count.size() && check_count[check_next] == op_next;
     endfunction
 
+    function automatic bit reset_due();
+        return reset_next < reset_operations.size() && reset_operations[reset_next] == op_next;
+    endfunction
+
+    // Load words beyond a coming reset would be discarded in the skid
+    function automatic int load_limit();
+        return reset_next < reset_operations.size() ? reset_loads[reset_next] : load_words.size();
+    endfunction
+
     task automatic operation_port();
         if (op_taken) begin
             op_valid = 1'b0;
             op_taken = 1'b0;
         end
-        if (!op_valid && op_next < operations.size() && !check_due() && (present_all || !chance(op_gap_percent))) begin
+        if (!op_valid && op_next < operations.size() && !check_due() && !reset_due() &&
+            (present_all || !chance(op_gap_percent))) begin
             op_valid = 1'b1;
             op_data  = operations[op_next];
         end
@@ -734,7 +833,7 @@ module bearberry_fec_tb;
             vld_valid  = 1'b0;
             load_taken = 1'b0;
         end
-        if (!vld_valid && load_next < load_words.size() && (present_all || !chance(load_gap_percent))) begin
+        if (!vld_valid && load_next < load_limit() && (present_all || !chance(load_gap_percent))) begin
             vld_valid = 1'b1;
             vld_data  = load_words[load_next];
         end
@@ -777,11 +876,11 @@ module bearberry_fec_tb;
 
         // An operation and a load word held from the first cycle after reset
         // are taken at the first edge at which ready is high
-        if (op_taken && op_next == 1 && edges_after_reset != READY_RISE_EDGE) begin
+        if (op_taken && op_next == reset_op_index + 1 && edges_after_reset != READY_RISE_EDGE) begin
             fail($sformatf("first operation after reset taken at edge %0d after the reset ended, expected %0d",
                            edges_after_reset, READY_RISE_EDGE));
         end
-        if (load_taken && load_next == 1 && edges_after_reset != READY_RISE_EDGE) begin
+        if (load_taken && load_next == reset_load_index + 1 && edges_after_reset != READY_RISE_EDGE) begin
             fail($sformatf("first load word after reset taken at edge %0d after the reset ended, expected %0d",
                            edges_after_reset, READY_RISE_EDGE));
         end
@@ -820,6 +919,30 @@ module bearberry_fec_tb;
             check_next++;
             last_progress = cycle;
         end
+
+        // Reset within the case once the operations before it have finished
+        if (reset_due() && !check_due() && !op_valid && load_next == reset_loads[reset_next] &&
+            store_count == reset_stores[reset_next] && cycle >= last_op_cycle + RESET_QUIET) begin
+            case_reset();
+        end
+    endtask
+
+    task automatic case_reset();
+        $display("reset after %0d operations, %0d load and %0d store words, %0d edges low, store word taken at its first edge %0d",
+                 op_next, load_next, store_count, reset_edges[reset_next], reset_store_taken[reset_next]);
+        apply_reset(reset_edges[reset_next], 1'b1, reset_store_taken[reset_next]);
+
+        // Store words not taken are discarded
+        for (int index = stores_accepted - 1; index >= store_count; index--) begin
+            store_operation.delete(index);
+        end
+        store_held       = 1'b0;
+        stores_accepted  = store_count;
+        layers_closed    = 0;
+        reset_op_index   = op_next;
+        reset_load_index = load_next;
+        last_op_cycle    = cycle;
+        reset_next++;
     endtask
 
     function automatic bit play_finished();
@@ -854,9 +977,7 @@ module bearberry_fec_tb;
             seen_status[20:16] == 5'd0) begin
             fail($sformatf("%0d layers closed but the status shows no turnaround", layers_closed));
         end
-        if (case_has_layers) begin
-            $display("FIGURE layer_turnaround %0d", turnaround_seen);
-        end
+        run_has_layers = run_has_layers | case_has_layers;
 
         // Circulant rate
         if (test_name == "workload") begin
@@ -897,7 +1018,7 @@ module bearberry_fec_tb;
                  op_next, operations.size(), load_next, store_count, store_held, seen_status);
 
         // Reset in mid-traffic, then the whole case from its start
-        apply_reset(3 + int'(next_random() % 4));
+        apply_reset(3 + int'(next_random() % 4), 1'b1, 1'b0);
         store_pressure = 1'b0;
         play_to_end();
     endtask
@@ -918,7 +1039,7 @@ module bearberry_fec_tb;
         trace            = $test$plusargs("trace");
         case_name        = test_name;
         case (test_name)
-            "workload", "degree10", "rails", "turbo", "zsweep", "hazards", "illegal", "small": begin
+            "workload", "degree10", "rails", "turbo", "zsweep", "hazards", "illegal", "small", "meets": begin
             end
             "reset": begin
                 case_name = "small";
@@ -938,30 +1059,51 @@ module bearberry_fec_tb;
         endcase
         void'($value$plusargs("case=%s", case_name));
         $display("test %s on case %s, seed %0d, period %0.3f ns", test_name, case_name, seed, period_ns);
-        if (test_name == "lanes") begin
-            build_lane_case();
-        end
-        else begin
-            load_case();
+
+        // Cases in the order given, separated by commas
+        case_names.delete();
+        begin
+            int start;
+            start = 0;
+            for (int index = 0; index <= case_name.len(); index++) begin
+                if (index == case_name.len() || case_name[index] == ",") begin
+                    case_names.push_back(case_name.substr(start, index - 1));
+                    start = index + 1;
+                end
+            end
         end
 
-        // Reset at the start
         cycle           = 0;
-        cycle_limit     = CYCLES_SPARE;
         last_progress   = 0;
         seen_status     = '0;
         turnaround_seen = 0;
-        apply_reset(5);
+        run_has_layers  = 1'b0;
+        foreach (case_names[number]) begin
+            case_name = case_names[number];
+            if (test_name == "lanes") begin
+                build_lane_case();
+            end
+            else begin
+                load_case();
+            end
 
-        // Traffic
-        if (test_name == "reset") begin
-            run_reset_test();
-        end
-        else begin
-            play_to_end();
+            // Reset at the start of each case
+            cycle_limit = cycle + CYCLES_SPARE;
+            apply_reset(5, 1'b0, 1'b0);
+
+            // Traffic
+            if (test_name == "reset") begin
+                run_reset_test();
+            end
+            else begin
+                play_to_end();
+            end
+            check_end();
         end
 
-        check_end();
+        if (run_has_layers) begin
+            $display("FIGURE layer_turnaround %0d", turnaround_seen);
+        end
         $display("BENCH PASS");
         $finish;
     end

@@ -181,6 +181,7 @@ targets:
 | Target | Does |
 |---|---|
 | `make bench` | build the testbench in Verilator and run all 12 runs |
+| `make bench-conflicts` | run the 12 runs with a counter on each conflict and reset case of the interface, and fail on a case that no run meets |
 | `make cases` | regenerate `tests/cases` from the reference model |
 | `make schedule-sim` | run the schedule simulation on the cases |
 | `make partition-place` | synthesize, scan, floorplan, grid and place `fec_partition` |

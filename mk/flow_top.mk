@@ -145,16 +145,15 @@ $(TOP_BUILD)/5_eco_route.odb: $(call stamp,flow/top/eco_route.tcl flow/common/ec
 	$(call top_stage,FLOW_THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) -no_init -exit flow/top/eco_route.tcl,5_eco_route)
 
 # TOP_LAST_ROUTE names the route that the third pass reads. The default,
-# 5_route, takes the first detailed route straight to the flavour swaps, as
-# the partition does (PARTITION_LAST_ROUTE). 5_eco_route adds the hold and
-# slew repair with an incremental route; it routed clean once
-# (top_eco_route_1) and stopped at a pin without access once
-# (top_eco_route_2), and its fallback to a whole route has not been run. The chain of the first and
+# 5_eco_route, repairs hold and slew on the extracted first route and
+# routes the changed nets and their neighbours' again in the routed
+# database, with a retry where a pin has no access (top_eco_route_3: 570
+# cells, 8,049 nets, no router violation, 1,067 s). 5_route takes the first
+# detailed route straight to the flavour swaps. The chain of the first and
 # second passes, the regrid and two whole routes takes about four hours at
-# the top (top_reroute_1 alone 58 minutes), more than a session on a new
-# machine allows beside the partition's build. 5_rerouted leaves out the
+# the top (top_reroute_1 alone 58 minutes). 5_rerouted leaves out the
 # second pass and its route; 5_eco2_routed builds the whole chain.
-TOP_LAST_ROUTE ?= 5_route
+TOP_LAST_ROUTE ?= 5_eco_route
 
 $(TOP_BUILD)/5_eco3_input.spef: $(call stamp,flow/common/eco_extract.tcl) $(TOP_BUILD)/$(TOP_LAST_ROUTE).odb
 	$(call top_stage,ECO_EXTRACT_DB=$(TOP_BUILD)/$(TOP_LAST_ROUTE).odb ECO_EXTRACT_SPEF=$@ \

@@ -165,3 +165,23 @@ own_checks_10,bearberry_fec,own_checks,,,,,,,2026-12-23,ebcae68
 top_signoff_15,bearberry_fec,signoff,2.6,,-19.2,,2418,5490,2026-12-23,ebcae68
 top_signoff_16,bearberry_fec,signoff,2.6,,-19.2,,2418,5490,2026-12-23,ebcae68
 partition_cts_trial_1,fec_partition,cts_repair,32.9,0,3.5,,,10606,2026-12-23,9d4d1ca+
+partition_groute_9,fec_partition,groute,20.4,,6.0,,,,2026-12-23,f14b698
+partition_droute_6,fec_partition,droute,,,,,0,,2026-12-23,f14b698
+partition_eco_15,fec_partition,eco,,,,,,,2026-12-23,111507c
+partition_signoff_20,fec_partition,signoff,17.8,,3.3,,0,8426.6,2026-12-23,111507c
+partition_signoff_21,fec_partition,signoff,17.8,,3.3,,0,8426.6,2026-12-23,3e88f1b
+partition_eco_route_2,fec_partition,eco_route,,,,,,,2026-12-23,3e88f1b
+partition_signoff_22,fec_partition,signoff,17.8,,3.3,,0,8426.6,2026-12-24,f2b3170
+top_cts_10,bearberry_fec,cts,,,,,,,2026-12-23,8e31013
+top_repair_12,bearberry_fec,cts_repair,-17.6,-17.6,5.8,,,,2026-12-23,8e31013
+top_groute_16,bearberry_fec,groute,-99.2,-1461.8,-23.3,0,,,2026-12-23,8e31013
+top_droute_8,bearberry_fec,droute,,,,,0,,2026-12-23,8e31013
+top_eco_17,bearberry_fec,eco,2.7,0.0,-18.2,,,,2026-12-23,8e31013
+top_final_12,bearberry_fec,final,2.7,0.0,-24.3,,,,2026-12-23,8e31013
+top_signoff_17,bearberry_fec,signoff,,,-18.2,,,,2026-12-23,3e88f1b
+own_checks_11,bearberry_fec,own_checks,21.1,,-18.2,,,,2026-12-23,3e88f1b
+top_eco_route_3,bearberry_fec,eco_route,-135.3,-1382.3,6.4,,0,,2026-12-24,3e88f1b
+top_eco_18,bearberry_fec,eco,18.3,0.0,2.2,,,,2026-12-24,f2b3170
+top_final_13,bearberry_fec,final,18.3,0.0,2.2,,,,2026-12-24,f2b3170
+own_checks_12,bearberry_fec,own_checks,20.8,,-1.2,,,,2026-12-24,f2b3170
+top_signoff_18,bearberry_fec,signoff,,,,,,,2026-12-24,f2b3170

@@ -110,12 +110,12 @@ record that closes it when one does.
 =====  ========  ======================================  ==================================  ====================================
 Item   Severity  Failing case                            Fix                                 Covered by
 =====  ========  ======================================  ==================================  ====================================
-R3-1   serious   14 of 15 clock insertion segments       registers at the pin plus the       open: 10 of 15 segments outside,
-                 outside their budgets: partition clock  partition's latency budget; pins    skew 78.5 ps at SS (own_checks_10)
-                 pins 234.8 to 254.4 ps against 282.5    and registers padded to their
-                 to 297.5, top registers 475.9 to        budgets at the global route
-                 538.0 (500 to 540), top SRAM clock
-                 pins 439.6 to 458.8 (467.5 to 477.5),
+R3-1   serious   14 of 15 clock insertion segments       registers at the pin plus the       open: 14 of 15 segments outside;
+                 outside their budgets: partition clock  partition's latency budget; pins    the band's registers came out
+                 pins 234.8 to 254.4 ps against 282.5    and registers padded to their       later and the pins were padded
+                 to 297.5, top registers 475.9 to        budgets at the global route         past their budget; skew 77.4 ps
+                 538.0 (500 to 540), top SRAM clock                                          at SS, 93.7 ps at FF
+                 pins 439.6 to 458.8 (467.5 to 477.5),                                       (own_checks_12)
                  partition registers 208.1 to 265.6 ps
                  from the pin (210 to 250);
                  the likely common cause of the
@@ -124,31 +124,33 @@ R3-1   serious   14 of 15 clock insertion segments       registers at the pin pl
                  ``vld_data[309]``, boundary hold at
                  the top and the 3,740 hold cells of
                  top_repair_9
-R3-2   serious   hold is repaired by flavour swaps on    the global route's repair rounds    open: partition met (+3.9 ps,
-                 the routed database, which cannot slow  routed (partition); a repair after  partition_signoff_19); top -19.2
-                 a direct scan path: the partition       the route with an incremental       ps at SS (top_signoff_16), the
-                 misses at FF on lane 0's queue scan     route (``eco_route.tcl``)           repair after the route stopped at
-                 paths, the top at its boundary                                              a pin without access
-                 registers                                                                   (top_eco_route_2)
-R3-3   serious   slew over the limit at 8 partition      SRAM grid stacks on the M6 tracks   open: 8 pins at SS
-                 pins (SS) and 1 top pin; M6             (commit ``91c58c2``) for the M6     (partition_signoff_19), 3 top pins
-                 violations over the west SRAMs; the     violations; none yet for the rest   and routing clean, but 2,418 V4
-                 global route takes nets round the                                           spacing violations in the on-track
-                 partitions by the west channel                                              stacks (top_signoff_15)
-                 (``net6690``); band logic crowds the
-                 west SRAMs
-R3-4   serious   flat timing across both levels fails:   none yet                            open: setup -44.6 ps at SS, hold
-                 func setup at SS (``scan_in[0]`` into                                       -28.1 ps at SS and -30.6 ps at FF
-                 partition 0), hold at SS                                                    (own_checks_8); the partition views
-                 (``vld_data[309]``) and at FF; the                                          read ``scan_in`` setup 152.1 ps
-                 partition abstract is optimistic on                                         better than flat timing
+R3-2   serious   hold is repaired by flavour swaps on    the global route's repair rounds    closed: hold met at every corner,
+                 the routed database, which cannot slow  routed (partition); a repair after  partition +3.3 ps
+                 a direct scan path: the partition       the route with an incremental       (partition_signoff_21), top by
+                 misses at FF on lane 0's queue scan     route (``eco_route.tcl``)           the repair after the route
+                 paths, the top at its boundary                                              (top_eco_route_3, top_signoff_19)
+                 registers
+R3-3   serious   slew over the limit at 8 partition      SRAM grid stacks on the M6 tracks   open: 14 partition pins at SS, the
+                 pins (SS) and 1 top pin; M6             (commit ``91c58c2``) for the M6     loads of four OAI22x1
+                 violations over the west SRAMs; the     violations; none yet for the rest   (partition_signoff_21); top slew
+                 global route takes nets round the                                           met after a 320 ps limit on the
+                 partitions by the west channel                                              design (top_signoff_19); V4 cut
+                 (``net6690``); band logic crowds the                                        pitch 96 nm in the SRAM stacks
+                 west SRAMs                                                                  passed DRC (top_signoff_19)
+R3-4   serious   flat timing across both levels fails:   none yet                            open: hold -1.2 ps at SS on one
+                 func setup at SS (``scan_in[0]`` into                                       port path, setup +20.8 ps, FF met
+                 partition 0), hold at SS                                                    (own_checks_12); the partition
+                 (``vld_data[309]``) and at FF; the                                          views read ``scan_in`` setup
+                 partition abstract is optimistic on                                         152.1 ps better than flat timing
                  boundary paths                                                              (flat_abstract_1)
-R3-5   minor     the partition's detailed route takes    none yet                            open: 7,152 s, 6 passes
-                 about three hours on 11 threads                                             (partition_droute_5); 10,517 s
-                                                                                             and 33 in partition_droute_4
-R3-6   minor     the partition's clock tree puts a       none yet                            open: a BUFx24 root under each of
-                 BUFx24 root under each of its 612                                           the 612 clock gates
-                 clock gates                                                                 (partition_cts_4)
+R3-5   minor     the partition's detailed route takes    none yet                            open: 9,490 s, 9 passes
+                 about three hours on 11 threads                                             (partition_droute_6); 7,152 s and
+                                                                                             6 in partition_droute_5
+R3-6   minor     the partition's clock tree puts a       none yet                            open: gated trees sized to their
+                 BUFx24 root under each of its 612                                           load in a trial (2,112 to 822
+                 clock gates                                                                 buffers, 22.8 to 4.7 mW), not
+                                                                                             taken: SRAM lead 23.8 ps
+                                                                                             (partition_cts_trial_1)
 R3-7   minor     mutants 94 (the reset term of a slot    random start values in a reset      open: both argued equivalent from
                  clock gate) and 105 (a lane enable of   run and a check that a disabled     the RTL, no formal proof; 18 of 20
                  a check node's slot gate) survive       lane holds across a change of Z;    control mutants caught

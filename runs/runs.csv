@@ -185,3 +185,4 @@ top_eco_18,bearberry_fec,eco,18.3,0.0,2.2,,,,2026-12-24,f2b3170
 top_final_13,bearberry_fec,final,18.3,0.0,2.2,,,,2026-12-24,f2b3170
 own_checks_12,bearberry_fec,own_checks,20.8,,-1.2,,,,2026-12-24,f2b3170
 top_signoff_18,bearberry_fec,signoff,,,,,,,2026-12-24,f2b3170
+top_signoff_19,bearberry_fec,signoff,19.3,,2.4,,0,5496.3,2026-12-24,285e980

@@ -10,128 +10,134 @@ SRAMs each) and four LLR SRAMs at the top.
 
 ![fec_partition routed](runs/images/partition_routed.png)
 
-*`fec_partition` after its detailed route, the ECO pass of flavour swaps
-and fill (run partition_eco_13, signed off as partition_signoff_15): the
-two message SRAMs in the north corners, the 16 lane slices between them,
-pins on the south edge.*
+*`fec_partition` after its detailed route, the flavour swaps and fill (run
+partition_eco_15, signed off as partition_signoff_21): the two message
+SRAMs in the north corners, the 16 lane slices between them, pins on the
+south edge.*
 
 ![bearberry_fec routed](runs/images/top_routed.png)
 
-*`bearberry_fec` after its detailed route, the flavour swaps and fill (run
-top_final_9, signed off as top_signoff_13): four partitions, the LLR SRAM
-band between P1 and P2 with two SRAMs at each end, every port on the west
-edge, the buses to the far partitions across the near ones on M7.*
+*`bearberry_fec` after its detailed route, the repair after the route, the
+flavour swaps and fill (run top_final_13, signed off as top_signoff_19):
+four partitions, the LLR SRAM band between P1 and P2 with two SRAMs at each
+end, every port on the west edge, the buses to the far partitions across
+the near ones on M7.*
 
 ## Status
 
-The design is **not signed off**. Both levels are built to GDS and
-`signoff` runs whole on each level in both modes; every miss stands in a
-pending row (`signoff/pending`) with its figure, and with the rows both
-levels read SIGNOFF OPEN.
+The design is **not signed off**. Both levels were built to GDS on a new
+machine from an empty build folder by make, with the flow files of commit
+`f2b3170` (records section 19 of `runs/partition_backend.rst` and of
+`runs/top_backend.rst`), and `signoff` ran whole on each level in both
+modes. Every miss stands in a pending row (`signoff/pending`) with its
+figure and cause.
 
-* The partition was routed again with the global route's repair rounds
-  (commit `c8a6cdd`) on the placement and tree of `1cfae2f`, then finished
-  with the flavour swaps (records section 17 of
-  `runs/partition_backend.rst`): the detailed route ended clean after 6
-  passes in 2 h (33 passes and 2 h 55 min before), and sign-off meets
-  setup (+24.6 ps) and hold (+3.9 ps; -30.6 ps at FF before) at every
-  corner. It reads SIGNOFF OPEN with one row, slew on 11 pins at SS
-  (partition_signoff_19).
-* The top was built again from its tree on the SRAM grid with the stacks
-  on the routing tracks (`91c58c2`) and with the clock brought to its
-  budgets at the global route (`ebcae68`, records section 18 of
-  `runs/top_backend.rst`), in a scratch folder stage by stage, on the
-  partition views of `1cfae2f`, and signed off with the partition of
-  section 17: SIGNOFF OPEN with rows for DRC, slack, electrical and the
-  partition's OPEN (top_signoff_16). The route is clean and LVS
-  passes, but the SRAM grid's on-track stacks break the V4 spacing rule
-  in 2,418 places that the router does not check; hold misses by 19.2 ps at SS after the route, since the repair
-  after the route stopped at a pin without access in its detailed route.
-* `make signoff` from a clean checkout last ran on `a149ab6`
-  (signoff_make_1, records section 16 of `runs/top_backend.rst`, 4 h
-  47 min); it repeated every figure of that build. The present commit has
-  not been built from a clean checkout: its top was built stage by stage
-  with the scripts of `ebcae68`, and the partition with make's targets.
+* `fec_partition` reads SIGNOFF OPEN with one row, slew on 14 pins at SS
+  (partition_signoff_21, repeated by partition_signoff_22): the loads of
+  four OAI22x1 drivers, the largest OAI22 of the kit, which the global
+  route's repair read under its margin. Setup (+17.8 ps) and hold
+  (+3.3 ps) are met at every corner.
+* `bearberry_fec` reads SIGNOFF OPEN with no row of its own (top_signoff_19, --record): 28 items passed, and levels stays open only because the partition reads OPEN. DRC, LVS and routing pass, setup (+19.3 ps) and hold (+2.4 ps) are met at every corner in both modes, and no pin is over its slew limit; power 155.7 mW.
+* The repair after the route (`flow/top/eco_route.tcl`) is the top's
+  default route: it took hold from -40.3 ps to +6.4 ps at SS before its
+  route and routed 8,049 nets with no violation in 18 minutes
+  (top_eco_route_3), against 28 minutes for the whole route. On the
+  partition the same repair reroutes nearly as much as a whole route, and
+  it was stopped in its first pass (partition_eco_route_2).
+* `make handoff` on this build wrote both levels' GDS, LEF, Liberty at
+  three corners (the top's new, `flow/top/abstract.tcl`), netlists, SPEF
+  and twelve stand-alone SDC files; `make handoff-check` read every SDC on
+  the hand-off views alone, and the check failed on a misspelt port and on
+  missing input delays, as it must. The integration notes
+  (`doc/integration.rst`) still carry the figures of an earlier build
+  (own_checks_8) and have not been regenerated.
+* The SRAM grid's stacks take a V4 cut pitch of 96 nm, in place of the
+  80 nm that broke the V4 spacing rule in 2,418 places in top_signoff_15.
+  The top's DRC now passes (top_signoff_19).
+* The clock budgets are further off than on the previous build: 14 of 15
+  insertion segments lie outside (10 before), with the partition clock
+  pins at 300.9 to 325.1 ps against 282.5 to 297.5, since the band's
+  registers came out later and the balancing pads the pins to the band's
+  mean less 230 ps (own_checks_12). Skew is 77.4 ps at SS and 93.7 ps at
+  FF, under the 100 ps limit.
+* Flat timing misses hold by 1.2 ps at SS on one port path
+  (`vld_data[328]` to `u_llr_memory.load_entries[840]`) and meets setup
+  (+20.8 ps); at FF it passes (own_checks_12). The flat register mean
+  lies 5.1 ps before the top's own at SS and 16.7 ps after it at FF,
+  which the check reports as findings.
 
 The RTL is frozen (commit `f1ad41e`, plan section 2.8). The bench,
 coverage and mutant figures come from the sign-off runs named, on that
-RTL, whose bench runs the whole top. CI passed from clean checkouts of `3b99cc9` (1,078 s) and `c7f1295` (801 s). The flow figures come from the runs
-named in the table, whose commits `runs/runs.csv` lists; the records are
-`runs/partition_backend.rst` and `runs/top_backend.rst`, sections 14 to
-18. Every figure that rests on the typical-only SRAM model or on a
-partition view is an estimate.
+RTL, whose bench runs the whole top. CI passed from a clean checkout of `f2b3170` in 813 s. The flow figures come
+from the runs named in the table, whose commits `runs/runs.csv` lists.
+Every figure that rests on the typical-only SRAM model or on a partition
+view is an estimate.
 
-The partition's detailed route took 2 h (partition_droute_5, 11 threads,
-no violation after 6 passes), its global route 8 minutes. The top's
-stages from its tree to GDS took about 80 minutes (4 threads), 38 of them
-in the detailed route and 33 in the global route with its clock
-balancing; its floorplan, placement and scan chains (5 minutes) run
-beside the partition's route.
+The partition's stages took 3 h 15 min, 2 h 38 min of them in its detailed
+route (partition_droute_6, 11 threads, clean after 9 passes). The top's
+stages from its tree to GDS took 79 minutes: the global route with its
+clock balancing 19 minutes, the detailed route 28 minutes and the repair
+after the route 19 minutes, both on 8 threads. Its floorplan, placement
+and scan chains (7 minutes) ran beside the partition's route.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained circulant rate (bench) | at least 0.70 | 0.8169 | partition_signoff_15, top_signoff_10 |
-| Worst layer turnaround, every run (bench) | at most 13 cycles | 13 | partition_signoff_15, top_signoff_10 |
-| Mutants caught, all / control | 85% / 70% | 30 of 30 (one more proved equivalent) / 18 of 20 | top_signoff_10, top_signoff_13 |
+| Sustained circulant rate (bench) | at least 0.70 | 0.8169 | partition_signoff_21, top_signoff_19 |
+| Worst layer turnaround, every run (bench) | at most 13 cycles | 13 | partition_signoff_21, top_signoff_19 |
+| Mutants caught, all / control | 85% / 70% | 30 of 30 (one more proved equivalent) / 18 of 20; survivors 94 and 105 | top_signoff_19 |
 | Circulant rate, schedule simulation | at least 0.70 | 0.8169 in the bench's window (0.8180 from the first read to the last write-back) | `runs/schedule_sim.rst` section 5 |
-| Partition cells at first synthesis | estimate 20,000 | 45,275 | partition_signoff_15 |
-| Partition routing, DRC, LVS | no violation | 0 router violations after 6 passes (33 in partition_droute_4); routing, DRC and LVS passed | partition_droute_5, partition_signoff_19 |
-| Partition setup, extracted (SS) | no violation | +24.6 ps | partition_signoff_19 |
-| Partition hold, extracted | no violation | +3.9 ps, met at every corner; -30.6 ps at FF in partition_signoff_17 | partition_signoff_19 |
-| Partition slew | Liberty limits | 11 pins over at SS (worst 0.4192 ns against 0.32), 1 at TT, none at FF (pending row) | partition_signoff_19 |
-| Partition clocks, power, IR drop | clock checks, IR at most 1% | passed; 27.9 mW | partition_signoff_19 |
-| Partition sign-off | all pass | SIGNOFF OPEN: 27 passed; electrical open with its pending row (partition_signoff_18 failed only its record item, before `--record`) | partition_signoff_19 |
-| Partition register arrivals from its clock pin | 210 to 250 ps | 208.1 to 265.6 ps, mean 220.9 to 222.2 ps in the four copies (flat, SS, extracted) | own_checks_8 |
-| Partition SRAM clock pins | 30 to 40 ps before the register mean | 31.3 and 34.1 ps (placement parasitics) | partition_cts_4 |
-| Scan shift, final netlists | every chain shifts | partition: 4 chains, 7,781 flops; top: 8 chains, 37,412 flops; every bit arrived; both broken netlists fail | `make scan-sim scan-sim-fault` |
-| Top global-route overflow (DR-8) | 0 | 14 gcells after the first global route, taken by the detailed route; the slew repair's and the clock balancing's incremental routes allow congestion | top_groute_15 |
-| Top routing | no violation | 0 router violations after 8 passes (9 in top_droute_5); routing item passed | top_droute_7, top_signoff_16 |
-| Top DRC, LVS | no violation | DRC: 2,418 V4 spacing violations in the SRAM grid's via stacks, from the stacks on the tracks of `91c58c2` (pending row); LVS passed | top_signoff_15, top_signoff_16 |
-| Top setup, extracted (SS) | no violation | +2.6 ps (36,146 endpoints) | top_signoff_16 |
-| Top hold, extracted | no violation | -19.2 ps at SS (11 endpoints), -16.2 ps at FF (75), top scan paths in the band such as u_intake.writeback_info[1][14] to vst_data[171] SI (pending row) | top_signoff_16 |
-| Top slew | Liberty limits | 3 pins over at SS and TT, 1 at FF (boundary[0].operand[59] D, 0.3593 ns at SS) (pending row) | top_signoff_16 |
-| Top power, IR drop | IR at most 2% | passed; 156.4 mW | top_signoff_16 |
-| Top sign-off | all pass | SIGNOFF OPEN: 25 passed; drc, slack, electrical and levels open with pending rows (SIGNOFF FAIL in top_signoff_15 on the V4 spacing, before its row) | top_signoff_16 |
-| Flat timing across both levels (own check) | no violation | not run on this build; on the previous one func setup -44.6 ps (SS, scan_in[0] into partition 0), hold -28.1 ps (SS, vld_data[309]) and -30.6 ps (FF, inside every partition copy) | own_checks_8 |
-| Insertion table, DR-1 (own check) | budgets | 10 of 15 segments outside their budgets (14 in own_checks_8); partition clock pins 256.9 to 277.9 ps against 282.5 to 297.5; top registers 473.5 to 544.6 ps against 500 to 540; the four partition SRAM rows met | own_checks_10 |
-| Skew across both levels (own check) | at most 100 ps | 78.5 ps (SS), 79.7 ps (FF) over 37,412 registers (94.0 and 75.6 in own_checks_8) | own_checks_10 |
-| Utilization, hold cells, SLVT (own checks) | hold under 10%, SLVT at most 32% | partition 63.8%, 5.07%, 22.8%; top 27.7%, 6.37%, 6.2% | own_checks_10 |
+| Partition cells at first synthesis | estimate 20,000 | 45,275 | partition_signoff_21 |
+| Partition routing, DRC, LVS | no violation | 0 router violations after 9 passes; routing, DRC and LVS passed | partition_droute_6, partition_signoff_21 |
+| Partition setup, extracted (SS) | no violation | +17.8 ps | partition_signoff_21 |
+| Partition hold, extracted | no violation | +3.3 ps, met at every corner | partition_signoff_21 |
+| Partition slew | Liberty limits | 14 pins over at SS (worst 0.4556 ns against 0.32), 4 at TT and 4 at FF (pending row) | partition_signoff_21 |
+| Partition clocks, power, IR drop | clock checks, IR at most 1% | passed; 27.9 mW | partition_signoff_21 |
+| Partition sign-off | all pass | SIGNOFF OPEN: 27 passed; electrical open with its pending row | partition_signoff_21 |
+| Partition register arrivals from its clock pin | 210 to 250 ps | 207.3 to 264.2 ps, mean 219.6 to 221.5 ps in the four copies (flat, SS, extracted) | own_checks_12 |
+| Scan shift, final netlists | every chain shifts | partition: 4 chains, 7,781 flops; top: 8 chains, 37,412 flops; every bit arrived; both broken netlists fail | own_checks_12 |
+| Top routing | no violation | 0 router violations after 8 passes, and 0 after the repair's route | top_droute_8, top_eco_route_3, top_signoff_19 |
+| Top DRC, LVS | no violation | DRC and LVS passed (2,418 V4 spacing violations in top_signoff_15, before the SRAM grid's V4 cut pitch) | top_signoff_19 |
+| Top setup, extracted (SS) | no violation | +19.3 ps (36,146 endpoints) | top_signoff_19 |
+| Top hold, extracted | no violation | +2.4 ps, met at every corner (-19.2 ps at SS in top_signoff_16, before the repair after the route) | top_signoff_19 |
+| Top slew | Liberty limits | no pin over | top_signoff_19 |
+| Top power, IR drop | IR at most 2% | passed; 155.7 mW | top_signoff_19 |
+| Top sign-off | all pass | SIGNOFF OPEN: 28 passed; levels open only because the partition reads OPEN; no pending row of its own | top_signoff_19 |
+| Flat timing across both levels (own check) | no violation | func and shift at SS: setup +20.8 ps, hold -1.2 ps (`vld_data[328]` to `u_llr_memory.load_entries[840]`), every partition copy +18.7 ps or more; at FF met (hold +2.8 ps) | own_checks_12 |
+| Insertion table, DR-1 (own check) | budgets | 14 of 15 segments outside their budgets (10 in own_checks_10); partition clock pins 300.9 to 325.1 ps against 282.5 to 297.5; top registers 510.9 to 563.6 ps against 500 to 540 | own_checks_12 |
+| Skew across both levels (own check) | at most 100 ps | 77.4 ps (SS), 93.7 ps (FF) over 37,412 registers | own_checks_12 |
+| Utilization, hold cells, SLVT (own checks) | hold under 10%, SLVT at most 32% | partition 63.7%, 5.07%, 23.1%; top 27.7%, 8.21%, 5.6% | own_checks_12 |
 
 The cell count is 2.3 times the specification's estimate. The planned sizes
 were corrected to the measured counts, and the partition outline was
 derived again from the measured area (211.572 x 82.08 um, die 223.8 x
 447.7 um); nothing was padded or removed to meet an estimate.
 
-The earlier builds on the longer chain are recorded in sections 1 to 13 of
-both records.
+The earlier builds are recorded in sections 1 to 18 of both records.
 
 ### What is open
 
-* Hold at the top: -19.2 ps (SS) and -15.4 ps (FF) on the flow's
-  extraction of top_final_11. The repair after the route
-  (`flow/top/eco_route.tcl`) mended -40.2 ps to +4.5 ps on an earlier
-  route with no router violation (top_eco_route_1) but stopped at a pin
-  without access on this one (top_eco_route_2); it now falls back to a
-  whole route on its guides, which has not been run, and make leaves it
-  out by default until it has.
-* Slew: 11 pins in the partition at SS (partition_signoff_19); the
-  partition's repair after the route stopped the same way
-  (partition_eco_route_1). At the top, one register input and one
-  partition scan input after the route (top_final_11).
-* Clock budgets (DR-1, R3-1): 10 of 15 insertion segments outside their
-  budgets (14 before): the partition clock pins at 256.9 to 277.9 ps
-  against 282.5 to 297.5, the top registers 473.5 to 544.6 ps against 500
-  to 540, and the partition's own registers 209 to 267 ps from its pin
-  against 210 to 250 (own_checks_10). Skew is 78.5 ps at SS (94.0 before).
-* Flat timing across both levels (own_checks_8 on the previous build; not
-  run on this one). The partition views are optimistic on boundary setup
-  by up to 152 ps for slow input edges (flat_abstract_1); views written at
-  a stated input edge made the top's timing after its tree fall to
-  -192 ps and were not kept.
+* Partition slew: 14 pins at SS, the loads of four OAI22x1 drivers. The
+  repair after the route buffers them, but on the partition it reroutes
+  nearly the whole design; a repair limited to those drivers and their
+  nets is the next step.
+* Clock budgets (DR-1, R3-1): 14 of 15 insertion segments outside. The
+  band's registers came out about 26 ps later at the global route than on
+  the previous build (ungated mean 551.3 ps against 525.3), and the
+  balancing pads the partition pins to that mean less 230 ps, past their
+  budget; the cause of the later band was not traced.
+* Flat timing: hold -1.2 ps at SS on one port path, with the flat register
+  mean 5.1 ps before the top's own; the partition views are optimistic on
+  boundary setup for slow input edges (flat_abstract_1).
+* The partition's clock tree still puts a BUFx24 root under each of its
+  612 clock gates (R3-6): sizing each gated tree to its load cut the tree's
+  buffers from 2,112 to 822 and its clock power from 22.8 to 4.7 mW at SS
+  in a trial on this build's placement, but the SRAM clock pins lost their
+  lead (records section 18 of `runs/partition_backend.rst`), so it was not
+  taken into the build.
 * The global route's detours of the far branches and of nets round the
-  partitions (net6690) are measured but not removed; the partition's clock
-  tree still puts a BUFx24 root under each of its 612 clock gates (R3-6).
-* A build of the present commit from a clean checkout has not been run.
+  partitions are measured but not removed. The band's logic sits in its
+  western two thirds, pulled by the west-edge ports (records section 19
+  of `runs/top_backend.rst`); it was not moved.
 
 Known weaknesses: two of the 20 control mutants survive (94, the reset
 term of a Q buffer entry's clock gate, and 105, a lane enable of a check
@@ -140,7 +146,9 @@ node's finished-state gate), both argued equivalent from the RTL in
 three edges lets results in flight set the saturation bit after it, so
 the interface requires three edges (Bearberry-FEC slot interface, section
 2.2); the clock tree's repair is not repeatable to the last 0.2 ps, and
-the global route's repair then takes a different course.
+the global route's repair then takes a different course; the partition's
+detailed route took 9 passes on this build and 6 on the previous one from
+the same scripts.
 
 ## Layout of the repository
 
@@ -169,8 +177,8 @@ The test command, which CI runs, is:
 
     make ci
 
-On this machine it passed from a clean checkout of commit `70838bf` in 12
-minutes (740 s).
+On this machine it passed from a clean checkout of commit `f2b3170` in
+14 minutes (813 s).
 
 It runs `signoff` on lock, design, bench, coverage and mutants at the top and
 on lock, design and bench for the partition, the partition flow through

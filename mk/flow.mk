@@ -122,22 +122,38 @@ $(PARTITION_BUILD)/eco_route_input.spef: $(call stamp,flow/common/eco_extract.tc
 	$(call run_stage,ECO_EXTRACT_DB=$(PARTITION_BUILD)/droute.odb ECO_EXTRACT_SPEF=$@ \
 	    $(OPENROAD) -no_init -exit flow/common/eco_extract.tcl,eco_route_extract)
 
-# 6 threads, pinned, so that it runs beside the top's stages
-ECO_ROUTE_THREADS := 6
+# Threads as the detailed route, pinned. Hold is repaired only where it
+# misses (margin 0 ps): the first route meets hold, and a 6 ps margin made
+# the incremental route nearly a whole one (eco_route.tcl).
+ECO_ROUTE_THREADS := $(DROUTE_THREADS)
+PARTITION_ECO_HOLD_MARGIN_PS := 0
+# A try that ends at a pin without access (exit 3) has listed the pin,
+# and the next try, in a new session, takes its cell's wires out too
+# (eco_route.tcl). Four tries at most.
+ECO_ROUTE_TRIES := 4
 $(PARTITION_BUILD)/eco_route.odb: $(call stamp,flow/partition/eco_route.tcl flow/common/eco.tcl) $(PARTITION_BACK) $(PARTITION_SDC) $(PARTITION_BUILD)/eco_route_input.spef
-	$(call run_stage,FLOW_THREADS=$(ECO_ROUTE_THREADS) $(OPENROAD) -no_init -exit flow/partition/eco_route.tcl,eco_route)
+	mkdir -p $(PARTITION_BUILD)/logs $(PARTITION_BUILD)/reports
+	rm -f $(PARTITION_BUILD)/reports/eco_route_access_pins.txt
+	set -o pipefail; for try in $$(seq $(ECO_ROUTE_TRIES)); do \
+	    log=$(PARTITION_BUILD)/logs/eco_route_try$$try.log; start=$$(date +%s); \
+	    { ECO_HOLD_MARGIN_PS=$(PARTITION_ECO_HOLD_MARGIN_PS) ECO_REACH_UM=none FLOW_THREADS=$(ECO_ROUTE_THREADS) \
+	      $(OPENROAD) -no_init -exit flow/partition/eco_route.tcl; } 2>&1 | tee $$log; status=$$?; \
+	    echo "stage eco_route, try $$try: $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $$log; \
+	    if [ $$status -ne 3 ]; then exit $$status; fi; \
+	done; echo "eco_route: a pin without access after $(ECO_ROUTE_TRIES) tries"; exit 1
 
 # Third pass: threshold-voltage flavour swaps alone on that route's
 # extracted parasitics, so that no wire changes.
 #
 # PARTITION_LAST_ROUTE names the route that the third pass reads. The
-# default, droute, takes the first detailed route straight to the swaps:
-# the three whole routes of the chain above take about 8.5 h on 11 threads
+# default, eco_route, takes the first detailed route through the repair
+# after the route (slew buffers, hold where it misses, the changed nets
+# routed again) to the swaps. droute skips that repair, which leaves the
+# slew of a few weak drivers over the limit (partition_signoff_21). The
+# three whole routes of the chain above take about 8.5 h on 11 threads
 # (partition_droute_2, partition_reroute_1 and _2), more than a session on
-# a new machine allows, and the placement now bounds wires at 50 um
-# (place.tcl), which was the first pass's largest repair. eco_route adds
-# the repair with an incremental route; eco2_routed builds the whole chain.
-PARTITION_LAST_ROUTE ?= droute
+# a new machine allows; eco2_routed builds that chain.
+PARTITION_LAST_ROUTE ?= eco_route
 
 $(PARTITION_BUILD)/eco3_input.spef: $(call stamp,flow/common/eco_extract.tcl) $(PARTITION_BUILD)/$(PARTITION_LAST_ROUTE).odb
 	$(call run_stage,ECO_EXTRACT_DB=$(PARTITION_BUILD)/$(PARTITION_LAST_ROUTE).odb ECO_EXTRACT_SPEF=$@ \

@@ -16,6 +16,15 @@ TOP_PARTITION_VIEWS_ALL := $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB_SLOW) $(TOP_
 
 TOP_PARTITION_GDS      := $(TOP_PARTITION_VIEWS)/fec_partition.gds
 
+# The top's stages follow the content of the partition's views, not their
+# dates: a partition repair that leaves its boundary timing as it was (a
+# slew buffer on an inner net) rebuilds the partition's views and layout,
+# and the top's stream-out, but not the top's tree and route. Each view's
+# stamp is taken once the view is built.
+TOP_PARTITION_VIEW_FILES := $(TOP_PARTITION_VIEWS_ALL) $(TOP_PARTITION_VIEWS)/fec_partition_typical.lib
+$(foreach view,$(TOP_PARTITION_VIEW_FILES),$(eval $(call stamp,$(view)): $(view)))
+TOP_PARTITION_VIEW_STAMPS := $(call stamp,$(TOP_PARTITION_VIEWS_ALL))
+
 # Views that the top is placed on: the partition's built tree on placement
 # parasitics, so that the top's floorplan, placement and scan chains run
 # beside the partition's route. The tree and every stage after it read the
@@ -80,7 +89,7 @@ $(TOP_BUILD)/4_1_scan.odb: $(call stamp,flow/top/scan_chains.tcl) $(TOP_COMMON) 
 	$(call top_stage,$(IMPL) $(OPENROAD) -no_init -exit flow/top/scan_chains.tcl,4_1_scan)
 
 # The tree and every stage after it follow the routed partition's views
-$(TOP_BUILD)/4_2_cts.odb: $(call stamp,flow/top/cts.tcl flow/common/clock.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_VIEWS_ALL) $(TOP_IMPL_LEF) $(TOP_BUILD)/4_1_scan.odb
+$(TOP_BUILD)/4_2_cts.odb: $(call stamp,flow/top/cts.tcl flow/common/clock.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_VIEW_STAMPS) $(TOP_IMPL_LEF) $(TOP_BUILD)/4_1_scan.odb
 	cmp $(TOP_IMPL_LEF) $(TOP_PARTITION_LEF)
 	$(call top_stage,$(OPENROAD) -no_init -exit flow/top/cts.tcl,4_2_cts)
 
@@ -107,10 +116,10 @@ $(TOP_BUILD)/5_eco_placed_input.spef: $(call stamp,flow/common/eco_extract.tcl) 
 	$(call top_stage,ECO_EXTRACT_DB=$(TOP_BUILD)/5_route.odb ECO_EXTRACT_SPEF=$@ \
 	    $(OPENROAD) -no_init -exit flow/common/eco_extract.tcl,5_eco_extract)
 
-$(TOP_BUILD)/5_eco_placed.odb $(TOP_BUILD)/5_eco_placed.def &: $(call stamp,flow/top/eco.tcl flow/common/eco.tcl flow/common/hold.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_VIEWS_ALL) $(TOP_BUILD)/5_eco_placed_input.spef
+$(TOP_BUILD)/5_eco_placed.odb $(TOP_BUILD)/5_eco_placed.def &: $(call stamp,flow/top/eco.tcl flow/common/eco.tcl flow/common/hold.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_VIEW_STAMPS) $(TOP_BUILD)/5_eco_placed_input.spef
 	$(call top_stage,$(OPENROAD) -no_init -exit flow/top/eco.tcl,5_eco)
 
-$(TOP_BUILD)/5_regrid.odb: $(call stamp,flow/top/regrid.tcl flow/top/grid.tcl) $(TOP_COMMON) $(TOP_PARTITION_VIEWS_ALL) $(TOP_BUILD)/5_eco_placed.def
+$(TOP_BUILD)/5_regrid.odb: $(call stamp,flow/top/regrid.tcl flow/top/grid.tcl) $(TOP_COMMON) $(TOP_PARTITION_VIEW_STAMPS) $(TOP_BUILD)/5_eco_placed.def
 	$(call top_stage,$(OPENROAD) -no_init -exit flow/top/regrid.tcl,5_regrid)
 
 # The first pass's scratch rounds and check rounds had left 225 violations
@@ -126,7 +135,7 @@ $(TOP_BUILD)/5_eco2_placed_input.spef: $(call stamp,flow/common/eco_extract.tcl)
 	$(call top_stage,ECO_EXTRACT_DB=$(TOP_BUILD)/5_rerouted.odb ECO_EXTRACT_SPEF=$@ \
 	    $(OPENROAD) -no_init -exit flow/common/eco_extract.tcl,5_eco2_extract)
 
-$(TOP_BUILD)/5_eco2_placed.odb $(TOP_BUILD)/5_eco2_placed.def &: $(call stamp,flow/top/eco.tcl flow/common/eco.tcl flow/common/hold.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_VIEWS_ALL) $(TOP_BUILD)/5_eco2_placed_input.spef
+$(TOP_BUILD)/5_eco2_placed.odb $(TOP_BUILD)/5_eco2_placed.def &: $(call stamp,flow/top/eco.tcl flow/common/eco.tcl flow/common/hold.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_VIEW_STAMPS) $(TOP_BUILD)/5_eco2_placed_input.spef
 	$(call top_stage,ECO_PASS=2 $(OPENROAD) -no_init -exit flow/top/eco.tcl,5_eco2)
 
 $(TOP_BUILD)/5_eco2_routed.odb: $(call stamp,flow/top/droute.tcl flow/common/eco.tcl) $(TOP_COMMON) $(TOP_BUILD)/5_eco2_placed.odb
@@ -141,7 +150,7 @@ $(TOP_BUILD)/5_eco_route_input.spef: $(call stamp,flow/common/eco_extract.tcl) $
 	$(call top_stage,ECO_EXTRACT_DB=$(TOP_BUILD)/5_route.odb ECO_EXTRACT_SPEF=$@ \
 	    $(OPENROAD) -no_init -exit flow/common/eco_extract.tcl,5_eco_route_extract)
 
-$(TOP_BUILD)/5_eco_route.odb: $(call stamp,flow/top/eco_route.tcl flow/common/eco.tcl flow/common/hold.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_VIEWS_ALL) $(TOP_BUILD)/5_eco_route_input.spef
+$(TOP_BUILD)/5_eco_route.odb: $(call stamp,flow/top/eco_route.tcl flow/common/eco.tcl flow/common/hold.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_VIEW_STAMPS) $(TOP_BUILD)/5_eco_route_input.spef
 	$(call top_stage,FLOW_THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) -no_init -exit flow/top/eco_route.tcl,5_eco_route)
 
 # TOP_LAST_ROUTE names the route that the third pass reads. The default,
@@ -159,7 +168,7 @@ $(TOP_BUILD)/5_eco3_input.spef: $(call stamp,flow/common/eco_extract.tcl) $(TOP_
 	$(call top_stage,ECO_EXTRACT_DB=$(TOP_BUILD)/$(TOP_LAST_ROUTE).odb ECO_EXTRACT_SPEF=$@ \
 	    $(OPENROAD) -no_init -exit flow/common/eco_extract.tcl,5_eco3_extract)
 
-$(TOP_BUILD)/5_eco3.odb: $(call stamp,flow/top/eco.tcl flow/common/eco.tcl flow/common/hold.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_VIEWS_ALL) $(TOP_IMPL_LEF) $(TOP_BUILD)/5_eco3_input.spef
+$(TOP_BUILD)/5_eco3.odb: $(call stamp,flow/top/eco.tcl flow/common/eco.tcl flow/common/hold.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_VIEW_STAMPS) $(TOP_IMPL_LEF) $(TOP_BUILD)/5_eco3_input.spef
 	cmp $(TOP_IMPL_LEF) $(TOP_PARTITION_LEF)
 	$(call top_stage,ECO_PASS=3 ECO_LAST_ROUTE=$(TOP_LAST_ROUTE) $(OPENROAD) -no_init -exit flow/top/eco.tcl,5_eco3)
 
@@ -177,10 +186,10 @@ $(TOP_BUILD)/6_final.gds: $(call stamp,mk/gds.mk) $(TOP_BUILD)/6_final.def $(TOP
 TOP_ROUTED := $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef
 top-views: $(TOP_BUILD)/bearberry_fec.lef $(TOP_BUILD)/bearberry_fec_fast.lib $(TOP_BUILD)/bearberry_fec_typical.lib
 
-$(TOP_BUILD)/bearberry_fec.lef $(TOP_BUILD)/bearberry_fec_slow.lib &: $(call stamp,flow/top/abstract.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_VIEWS_ALL) $(TOP_ROUTED)
+$(TOP_BUILD)/bearberry_fec.lef $(TOP_BUILD)/bearberry_fec_slow.lib &: $(call stamp,flow/top/abstract.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_VIEW_STAMPS) $(TOP_ROUTED)
 	$(call top_stage,VIEW_CORNER=slow $(OPENROAD) -no_init -exit flow/top/abstract.tcl,6_views_slow)
 
-$(TOP_BUILD)/bearberry_fec_%.lib: $(call stamp,flow/top/abstract.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_VIEWS)/fec_partition_%.lib $(TOP_ROUTED)
+$(TOP_BUILD)/bearberry_fec_%.lib: $(call stamp,flow/top/abstract.tcl) $(TOP_COMMON) $(TOP_SDC) $(STAMPS)/$(TOP_PARTITION_VIEWS)/fec_partition_%.lib.md5 $(TOP_ROUTED)
 	$(call top_stage,VIEW_CORNER=$* $(OPENROAD) -no_init -exit flow/top/abstract.tcl,6_views_$*)
 
 # Routed wire per layer over the near partitions

@@ -18,17 +18,18 @@ budgets in Bearberry-FEC plan.
 
 The block is not signed off. Both levels read SIGNOFF OPEN, and every miss
 stands in ``signoff/pending`` with its figure (section 13). The figures in
-these notes come from the build listed below, which the final run will
-replace. Each figure names its run.
+these notes come from the build listed below, which was made by make from
+an empty build folder and which the final run will replace. Each figure
+names its run.
 
 =================  ===========  ==========================================================
 Level              Commit       Runs
 =================  ===========  ==========================================================
-``fec_partition``  ``1cfae2f``  partition_eco_13 (final database), partition_signoff_15
-                                and partition_signoff_16, repeated by partition_signoff_17
-``bearberry_fec``  ``05673e3``  top_final_9 (final database), top_signoff_13
-both, flat         ``05673e3``  own_checks_8 (flat timing, insertion, skew, scan shift
-                                simulation of the top)
+``fec_partition``  ``111507c``  partition_eco_15 (final database), partition_signoff_21,
+                                repeated by partition_signoff_22
+``bearberry_fec``  ``f2b3170``  top_final_13 (final database), top_signoff_19
+both, flat         ``f2b3170``  own_checks_12 (flat timing, insertion, skew, scan shift
+                                simulation of both levels)
 =================  ===========  ==========================================================
 
 2. Outline
@@ -46,8 +47,8 @@ final databases, and the measured die area from ``runs/signoff.csv``.
 =================  =====================  ===============  ============  =====================
 Level              Width x height (um)    Goal (um2)       Die (um2)     Run
 =================  =====================  ===============  ============  =====================
-``fec_partition``  211.572 x 82.080       at most 17,366   17,365.8      partition_signoff_17
-``bearberry_fec``  223.830 x 447.660      at most 100,200  100,200       top_signoff_13
+``fec_partition``  211.572 x 82.080       at most 17,366   17,365.8      partition_signoff_21
+``bearberry_fec``  223.830 x 447.660      at most 100,200  100,200       top_signoff_19
 =================  =====================  ===============  ============  =====================
 
 2.2 Origin and orientation
@@ -117,7 +118,7 @@ vst_ready  input   1     west  M4      185.052  185.052  M4 0.084 x 0.024
 vst_valid  output  1     west  M6      184.976  184.976  M6 0.070 x 0.032
 =========  ======  ====  ====  ======  =======  =======  ==================================
 
-The 1,178 signal pins take 80.7 um of the west edge, all within the band,
+The 1,177 signal pins take 80.7 um of the west edge, all within the band,
 so the chip's wiring reaches them on M4 and M6 from the west. Within each
 group the bits run in index order away from ``clk``, and the pins snap to
 the tracks of their layer, 64 nm apart on average.
@@ -156,8 +157,8 @@ issue_data     input   128   south  M5      36.588   174.492  M5 0.024 x 0.240
 The pin tables of section 3, the supply pin tables of section 6.1 and the
 hard-block table of section 2.3 are generated. ``scripts/pin_table.tcl``
 reads one database and prints them, and they were copied here unchanged
-from its output on the final databases of top_final_9 and
-partition_eco_13::
+from its output on the final databases of top_final_13 and
+partition_eco_15::
 
     PIN_DB=build/top_flow/6_final.odb openroad -no_init -exit scripts/pin_table.tcl
     PIN_DB=build/partition_flow/final.odb openroad -no_init -exit scripts/pin_table.tcl
@@ -196,20 +197,20 @@ driver assumed at the port     BUFx4_ASAP7_75t_R  BUFx4_ASAP7_75t_R
 ---------------------------------
 
 The insertion at each sink was read flat across both levels on the
-extracted parasitics of both final databases (own_checks_8), midway
+extracted parasitics of both final databases (own_checks_12), midway
 between early and late arrival, at the slow (SS) and the fast (FF) corner.
-The typical corner was not measured. These figures are from the build of
-commit ``05673e3`` and will be replaced by those of the final run. The
+The typical corner was not measured flat. These figures are from the build
+of commit ``f2b3170`` and will be replaced by those of the final run. The
 block-level figures are listed below in ps, with the earliest, the mean and
 the latest arrival at each corner.
 
 ============================  ======  =====================  =====================
 Sinks                         Count   SS                     FF
 ============================  ======  =====================  =====================
-every register, both levels   37,412  443.9 / 470.0 / 538.0  277.8 / 299.4 / 353.3
-top registers                 6,288   475.9 / 507.5 / 538.0  277.8 / 301.7 / 331.7
-top LLR SRAM clock pins       4       439.6 / 452.1 / 458.8  268.2 / 277.8 / 283.8
-any sink, against 595 ps      37,428  latest 538.0           latest 353.3
+every register, both levels   37,412  510.1 / 535.3 / 587.4  296.5 / 336.0 / 390.2
+top registers                 6,288   510.9 / 540.4 / 563.6  296.5 / 319.3 / 343.3
+top LLR SRAM clock pins       4       486.5 / 501.6 / 516.2  299.6 / 306.3 / 316.3
+any sink, against 595 ps      37,428  latest 587.4           latest 390.2
 ============================  ======  =====================  =====================
 
 The following table gives each partition copy, with the pin measured at
@@ -219,52 +220,58 @@ SRAM clock pins counted from ``clk``.
 ============  =======  =======  ======================  ======================  ==============  ==============
 Copy          Pin, SS  Pin, FF  Registers from pin, SS  Registers from pin, FF  SRAMs, SS       SRAMs, FF
 ============  =======  =======  ======================  ======================  ==============  ==============
-u_partition0  254.4    170.9    209.4 / 222.2 / 265.6   133.2 / 143.4 / 182.4   442.9 to 447.0  294.6 to 297.8
-u_partition1  238.6    147.2    208.1 / 220.9 / 264.3   132.6 / 142.7 / 181.8   425.7 to 429.8  270.2 to 273.4
-u_partition2  236.1    149.3    208.2 / 221.0 / 264.4   132.7 / 142.8 / 181.9   423.3 to 427.4  272.4 to 275.6
-u_partition3  234.8    156.2    209.1 / 221.9 / 265.2   133.1 / 143.3 / 182.3   423.0 to 427.1  279.8 to 283.0
+u_partition0  321.3    207.9    209.2 / 221.5 / 264.2   133.1 / 142.7 / 182.3   509.3 to 512.8  331.2 to 333.7
+u_partition1  306.3    186.4    209.0 / 221.3 / 264.0   133.0 / 142.7 / 182.2   494.1 to 497.6  309.6 to 312.1
+u_partition2  300.9    185.4    209.1 / 221.4 / 264.1   133.1 / 142.7 / 182.3   488.8 to 492.4  308.7 to 311.1
+u_partition3  325.1    207.6    207.3 / 219.6 / 262.3   132.5 / 142.1 / 181.7   511.2 to 514.7  330.3 to 332.8
 ============  =======  =======  ======================  ======================  ==============  ==============
 
-The SS figures are those of own_checks_8's insertion table, and the FF
+The SS figures are those of own_checks_12's insertion table, and the FF
 figures were read from the fast-corner arrivals of the same run with the
 same script. A chip tree that balances the block as one sink should take
-its insertion as the mean over every register, 470.0 ps at SS and 299.4 ps
+its insertion as the mean over every register, 535.3 ps at SS and 336.0 ps
 at FF. The port budgets of section 5 count from the top's own registers,
-whose mean lies 37.5 ps later at SS.
+whose mean lies 5.1 ps later at SS and 16.7 ps earlier at FF.
+
+At the typical corner ``signoff`` reports only the mean arrival at each
+level's own registers, with each level timed alone. It reads 398.9 ps from
+``clk`` at the top (top_signoff_19) and 182.8 ps from the partition's
+``clk`` pin (partition_signoff_21, against 242.1 ps at SS and 152.0 ps at
+FF).
 
 4.3 Insertion against its budgets
 ---------------------------------
 
 The plan's budgets at SS (Bearberry-FEC plan, section 3.2) and the
-measurement of own_checks_8 are compared in the following table. Only the
+measurement of own_checks_12 are compared in the following table. Only the
 specification's limit on any sink is met.
 
 =====================================  ==================================  ============================  ======
 Segment                                Budget at SS (ps)                   Measured at SS (ps)           Result
 =====================================  ==================================  ============================  ======
-top port to each partition clock pin   282.5 to 297.5, all within 15       234.8 to 254.4, within 19.6   miss
-partition pin to its registers         210 to 250                          208.1 to 265.6                miss
-top port to top registers              500 to 540                          475.9 to 538.0                miss
-top SRAM clock pins                    30 to 40 before the top mean        48.7 to 67.9 before           miss
-partition SRAM clock pins              30 to 40 before the partition mean  29.6 to 33.8 before           miss
-any sink                               at most 595 (specification)         538.0                         met
+top port to each partition clock pin   282.5 to 297.5, all within 15       300.9 to 325.1, within 24.2   miss
+partition pin to its registers         210 to 250                          207.3 to 264.2                miss
+top port to top registers              500 to 540                          510.9 to 563.6                miss
+top SRAM clock pins                    30 to 40 before the top mean        24.2 to 53.9 before           miss
+partition SRAM clock pins              30 to 40 before the partition mean  29.9 to 33.5 before           miss
+any sink                               at most 595 (specification)         587.4                         met
 =====================================  ==================================  ============================  ======
 
-One SRAM of each partition leads by 0.4 ps less than 30 ps. At FF the mean
-of the SRAM clock pins leads the register mean by 18.1 ps in each
-partition and by 23.9 ps at the top.
+One SRAM of each partition leads by 0.1 ps less than 30 ps. At FF the mean
+of the SRAM clock pins leads the register mean by 18.2 ps in each
+partition and by 13.0 ps at the top.
 
 4.4 Skew
 --------
 
 The spread of clock insertion over all 37,412 registers of both levels is
-94.0 ps at SS and 75.6 ps at FF (own_checks_8), against the
+77.4 ps at SS and 93.7 ps at FF (own_checks_12), against the
 specification's 100 ps and the plan's budget of 80 ps. At SS the earliest
-register is in ``u_partition3`` (443.9 ps) and the latest drives
-``vst_data[81]`` (538.0 ps). At FF the earliest is a vector load register
-of the top (277.8 ps) and the latest lies in ``u_partition0`` (353.3 ps).
-``signoff`` passed its clock and port-skew checks on the top in
-top_signoff_13.
+register is in ``u_partition2`` (510.1 ps) and the latest is a lane 0
+queue register of ``u_partition3`` (587.4 ps). At FF the earliest drives
+``vst_data[269]`` (296.5 ps) and the latest is the same queue register of
+``u_partition0`` (390.2 ps). ``signoff`` passed its clock and port-skew
+checks on both levels (top_signoff_19, partition_signoff_21).
 
 5. Port budgets
 ===============
@@ -281,14 +288,26 @@ blocks (partitions and SRAMs) and clock gates are no sinks for it, and
 before the tree it gives the ideal clock.
 
 In the top's own timing the reference is therefore one of the top's 6,288
-registers, whose mean arrival is 507.5 ps at SS and 301.7 ps at FF after
-the edge at ``clk`` (own_checks_8). Which pin ``signoff`` chose in
-top_signoff_13 was not recorded. An input budget of 470 ps thus lets data
-reach the port up to about 977 ps after the edge at ``clk`` at SS, and a
-minimum of 0 asks it to hold until about 302 ps after that edge at FF
-(508 ps at SS). A
-chip that clocks its own launching and capturing registers at the block's
-register mean meets the minimum budgets with its own clock-to-output time.
+registers, whose mean arrival is 540.4 ps at SS and 319.3 ps at FF after
+the edge at ``clk`` (own_checks_12). In top_signoff_19 ``signoff`` chose
+the pins listed below, which the hand-off SDC files (section 13) name in
+their headings with the arrivals that they resolve the budgets with. Times
+are in ps from the edge at ``clk``.
+
+======  ==========================================  =====  =====  =====
+Corner  Reference register                          Early  Late   Mean
+======  ==========================================  =====  =====  =====
+SS      ``u_intake.writeback_info[2][14]``          507.3  573.5  540.4
+TT      ``boundary[2].result[2]``                   373.8  424.0  398.9
+FF      ``u_intake.head[52]``                       299.6  339.0  319.3
+======  ==========================================  =====  =====  =====
+
+An input budget of 470 ps thus lets data reach the port up to about
+1,044 ps after the edge at ``clk`` at SS (the budget plus the late
+arrival), and a minimum of 0 asks it to hold until about 300 ps after that
+edge at FF (507 ps at SS, the early arrival). A chip that clocks its own
+launching and capturing registers at the block's register mean meets the
+minimum budgets with its own clock-to-output time.
 
 5.2 bearberry_fec
 -----------------
@@ -322,8 +341,8 @@ directly (Bearberry-FEC slot interface, section 2).
 The partition's budgets are derived from the top's timing in
 Bearberry-FEC plan, section 4, and set in
 ``constraints/fec_partition.common.sdc``, one set for all four copies. They
-count from the partition's own register mean, 220.9 to 222.2 ps after its
-clock pin at SS in the four copies (own_checks_8). Until its tree is built
+count from the partition's own register mean, 219.6 to 221.5 ps after its
+clock pin at SS in the four copies (own_checks_12). Until its tree is built
 the partition carries its share of the insertion as a clock latency of
 210 ps early and 250 ps late.
 
@@ -339,33 +358,37 @@ Ports                                                       Dir    ``func`` max 
 
 The derivation assumes that each top-side boundary register is clocked
 within 20 ps of the partition's register mean at SS (11 ps at FF). In this
-build the boundary registers are clocked 24 to 70 ps after that mean at SS
-and 9 ps before to 20 ps after it at FF (own_checks_8), so the assumption
-does not hold. The crossings themselves are timed at the top with the
-partition's Liberty views, which carry its real clock-to-output and setup,
-and they met setup there and missed hold by 0.8 ps (top_signoff_13,
-section 13).
+build the boundary registers of each copy are clocked from 27.9 ps before
+to 29.9 ps after that copy's mean at SS and from 36.7 ps before to 2.4 ps
+after it at FF (own_checks_12), so the assumption does not hold. The
+crossings themselves are timed at the top with the partition's Liberty
+views, which carry its real clock-to-output and setup, and they met setup
+and hold there (top_signoff_19).
 
 5.4 Results at the ports
 ------------------------
 
 ``signoff`` timed the top with the partition's Liberty views in both modes
-at SS, TT and FF and read setup +4.05 ps over 36,146 endpoints
-(top_signoff_13). Its one hold miss lies inside the block. The flat
-timing of both levels (own_checks_8) reads the same SDC on the flat
-netlist, where the reference is taken from the registers of both levels
-and lies at about 470 ps at SS, 37.5 ps before the top's own mean. On that
-reference two port groups miss, as the following table gives.
+at SS, TT and FF and read setup +19.3 ps and hold +2.4 ps over 36,146
+endpoints (top_signoff_19). Its worst setup path runs from ``vld_valid``
+into a clock gate of the load skid buffer. The flat timing of both levels
+(own_checks_12) reads the same SDC on the flat netlist, where the reference
+is taken from the registers of both levels and lies at about 535 ps at SS,
+5.1 ps before the top's own mean, and at about 336 ps at FF, 16.7 ps after
+it. On that reference one port path misses hold at SS, as the following
+table gives.
 
 =====  ======  =====  ========  ===============================================================
 Mode   Corner  Check  Slack     Worst path
 =====  ======  =====  ========  ===============================================================
-func   SS      setup  -44.6 ps  ``scan_in[0]`` into ``u_partition0``, lane 0 (470 ps budget)
-func   SS      hold   -28.1 ps  ``vld_data[309]`` into ``u_llr_memory.load_entries[309]``
-func   FF      hold   -30.6 ps  inside every partition copy, lane 0's queue scan path
+func   SS      setup  +20.8 ps  ``vld_valid`` into a clock gate of the load skid buffer
+func   SS      hold   -1.2 ps   ``vld_data[328]`` into ``u_llr_memory.load_entries[840]``
+func   FF      hold   +2.8 ps   ``boundary[3].result[64]`` into ``boundary[3].operand[65]`` (scan)
 =====  ======  =====  ========  ===============================================================
 
-The ``shift`` mode reads the same hold figures and meets setup.
+The ``shift`` mode reads the same hold figures and meets setup. Inside the
+partition copies the flat hold is +18.7 ps or more at SS and +3.3 ps at
+FF.
 
 Which of the two references the chip's timing of these ports should use
 is open (section 13).
@@ -433,11 +456,11 @@ top        M8      horizontal straps, pins    1.6    21.6   M7
 
 The top's V6 and V7 cuts are set at 80 nm pitch, because the stock via
 arrays break the DRC deck's 45 nm cut spacing. M3 to M6 carry no supply at
-the top, since the band's buses use them. In the build of ``05673e3`` the
-M5 and M6 metal of the stacks from the LLR SRAMs to M7 lies off the
-routing tracks. Commit ``91c58c2`` puts it on the tracks, and a top built
-with that grid routed with no violation (top_droute_6) but has not been
-signed off.
+the top, since the band's buses use them. The stacks from the LLR SRAMs'
+M4 supply pins to M7 keep their M5 and M6 metal on the routing tracks and
+take a cut pitch of 96 nm, because 80 nm put the V4 cuts of a stack 24 nm
+apart against the deck's 33 nm (2,418 violations in top_signoff_15). The
+top's DRC passed with this grid (top_signoff_19).
 
 6.3 IR drop
 -----------
@@ -453,24 +476,21 @@ TT and 0.7 V, with ideal supplies on the level's pin shapes.
 =================  ====  =====  ========  =======  =============================  ====================
 Level              Net   Share  Drop      Drop     Worst point                    Run
 =================  ====  =====  ========  =======  =============================  ====================
-``fec_partition``  VDD   1%     0.217%    1.52 mV  an SRAM clock delay cell       partition_signoff_15
-``fec_partition``  VSS   1%     0.184%    1.29 mV  an SRAM clock delay cell       partition_signoff_15
-``bearberry_fec``  VDD   2%     1.314%    9.2 mV   ``u_partition0``               top_signoff_10
-``bearberry_fec``  VSS   2%     1.721%    12 mV    ``u_partition2``               top_signoff_10
+``fec_partition``  VDD   1%     0.217%    1.52 mV  an SRAM clock delay cell       partition_signoff_21
+``fec_partition``  VSS   1%     0.184%    1.29 mV  an SRAM clock delay cell       partition_signoff_21
+``bearberry_fec``  VDD   2%     1.314%    9.2 mV   ``u_partition0``               top_signoff_19
+``bearberry_fec``  VSS   2%     1.720%    12 mV    ``u_partition2``               top_signoff_19
 =================  ====  =====  ========  =======  =============================  ====================
 
-The top's figures come from the build of commit ``b083016``, whose grid
-is the grid of ``05673e3``, and top_signoff_11 read the same. The IR check
-of top_signoff_13 passed against 2%, and its figure was not kept. The two
-levels add to at most 1.91% (VSS). The plan had estimated about 0.4% for
-the top, and the measured drop leaves 0.28% of the top's share.
+The two levels add to at most 1.90% (VSS). The plan had estimated about
+0.4% for the top, and the measured drop leaves 0.28% of the top's share.
 
 6.4 Power
 ---------
 
-``signoff`` read 156.41 mW for the whole block at TT on the activity of
-the sustained workload (top_signoff_13), about 223 mA at 0.7 V. Each
-partition counts with the 27.91 mW of its own run (partition_signoff_17),
+``signoff`` read 155.73 mW for the whole block at TT on the activity of
+the sustained workload (top_signoff_19), about 222 mA at 0.7 V. Each
+partition counts with the 27.90 mW of its own run (partition_signoff_21),
 and each SRAM is charged 3 mW.
 
 7. Layers, keep-outs and halos
@@ -499,7 +519,9 @@ between the partition's M6 strap pairs, 18 in all and 33.1% of its M6
 tracks. The partition's abstract blocks M1 to M6 over its whole outline
 except those stripes. Over the near partitions the top runs the buses to
 the far partitions north to south on M7 and the vector load word east to
-west in the stripes.
+west in the stripes. On this build the routing check found no net above M6
+in the partition (partition_signoff_21) and none above M7 at the top
+(top_signoff_19), where M8 carries no signal wire.
 
 Every SRAM, at both levels, has a halo of 2 um in which no row lies, and
 no rows lie between the stacked LLR SRAMs. The top's rows along its north
@@ -538,7 +560,7 @@ at every stage, so a chain of odd length inverts. Top chain k runs from
 ``scan_in[k]`` through chains 2(k mod 2) and 2(k mod 2) + 1 of partition
 k div 2 and then through a top segment of 786 flops, and ends on a top flop
 near the west edge. The chains traced in the top's final netlist are
-listed below (own_checks_8).
+listed below (own_checks_12).
 
 =====  ===================  ==========================  ===========  =====  ==========
 Chain  Ports                Partition chains            Top segment  Flops  Inverting
@@ -559,8 +581,8 @@ The chains hold 37,412 flops. The partition's chains are stitched by
 location in ``flow/partition/global_place.tcl`` and the top's in
 ``flow/top/scan_chains.tcl``. The scan shift simulation
 (``tests/scan``) shifted every bit through the 8 top chains in 9,482
-cycles at 10 ns (own_checks_8), and through the partition's 4 chains in
-4,020 cycles on the netlist of partition_eco_13. It fails on a netlist
+cycles at 10 ns, and through the partition's 4 chains in 4,020 cycles on
+the netlist of partition_eco_15 (both own_checks_12). It fails on a netlist
 with a broken chain or a clock gate whose test enable is tied low, as it
 must.
 
@@ -576,9 +598,10 @@ the partition allows 2,300 ps. In ``func`` mode ``scan_en`` is held at 0
 by case analysis, so the chip must hold it low in operation. The SRAM
 wrappers hold the chip enables low while ``scan_en`` is 1.
 
-The flat timing of own_checks_8 reads +6,471.9 ps of setup in ``shift``
-at SS and the hold misses of section 5.4. No path that switches
-``scan_en`` between two 850 MHz edges is timed.
+The flat timing of own_checks_12 reads +6,544.4 ps of setup in ``shift``
+at SS, from ``scan_en`` to a register of ``u_partition0``, and the hold
+miss of section 5.4. No path that switches ``scan_en`` between two
+850 MHz edges is timed.
 
 10. SRAM model
 ==============
@@ -587,10 +610,10 @@ The 12 SRAMs are ``fakeram7_64x256`` of the kit, whose Liberty is typical
 only. Both levels' SDCs derate its cell delays by 10% (0.90 early, 1.10
 late) at every corner, which takes the LLR SRAM read from 218 ps to
 240 ps. Power and IR drop charge each SRAM 3 mW. The macro has no layout,
-so DRC and LVS take it as its LEF pins (top_signoff_13). A real SRAM in
-its place needs the same footprint (33.25 x 46.8 um), pins and supply
-stripes, and timing within the derated model, or the block must be timed
-and checked again.
+so DRC and LVS take it as its LEF pins (top_signoff_19,
+partition_signoff_21). A real SRAM in its place needs the same footprint
+(33.25 x 46.8 um), pins and supply stripes, and timing within the derated
+model, or the block must be timed and checked again.
 
 11. Estimates
 =============
@@ -612,10 +635,12 @@ These figures rest on a model and are estimates:
 
 These were not run or not covered:
 
-* clock insertion at the typical corner;
-* DRC beyond the deck's sample of 207 of the top's 1,035 windows, and LVS
-  of devices, since ASAP7 has no LVS deck (metal and vias were traced to
-  the cells' pins);
+* flat clock insertion at the typical corner, where only each level's
+  register mean is known (section 4.2);
+* DRC beyond the deck's sample of 207 of the top's 1,035 windows
+  (top_signoff_19) and 40 of the partition's 198 (partition_signoff_21),
+  and LVS of devices, since ASAP7 has no LVS deck (metal and vias were
+  traced to the cells' pins);
 * antenna rules, which the kit does not have;
 * equivalence in scan, which was compared only with ``scan_en`` at 0 and
   the partitions' ``scan_in`` at 0, without ``scan_out``;
@@ -624,9 +649,10 @@ These were not run or not covered:
   electromigration;
 * crosstalk, which the flow does not analyse;
 * the ports with drivers and loads other than BUFx4_ASAP7_75t_R and 10 fF;
-* the top built with the SRAM stacks on the routing tracks
-  (top_final_10), and the partition routed after the global route's
-  repair in rounds (partition_groute_7), neither of which was signed off.
+* the partition's timing views against flat timing at its pins on this
+  build, since ``make abstract-accuracy`` was not run on it (on the build
+  of own_checks_8 the views read boundary setup optimistically for slow
+  input edges and had no arc on ``scan_en``, flat_abstract_1).
 
 13. Open items
 ==============
@@ -637,24 +663,25 @@ this build.
 =========================================  ======================================================  ======================
 Item                                       Figure                                                  Run
 =========================================  ======================================================  ======================
-top routing and LVS                        9 M6 violations over the west LLR SRAMs, one a short    top_signoff_13
-                                           between two signal nets
-top hold                                   -0.8 ps at SS, partition 3's outputs into boundary      top_signoff_13
-                                           registers (4 endpoints)
-top slew                                   1 pin over at every corner (0.3287 ns at SS)            top_signoff_13
-partition hold                             -30.6 ps at FF, lane 0's queue scan paths               partition_signoff_15
-partition slew                             8 pins over at SS (worst 0.4147 ns)                     partition_signoff_15
-flat timing across both levels             setup -44.6 ps (SS), hold -28.1 ps (SS) and -30.6 ps    own_checks_8
-                                           (FF)
-insertion budgets                          14 of 15 segments outside their budgets                 own_checks_8
-boundary register clocks                   24 to 70 ps after the partition's mean at SS, against   own_checks_8
-                                           20 ps
-port reference                             flat and top-level references 37.5 ps apart at SS       own_checks_8
-hand-off views                             ``make handoff`` gives the top's GDS, netlist, SPEF     ``mk/handoff.mk``
-                                           and SDC, but no abstract LEF or Liberty of
-                                           ``bearberry_fec``
+partition slew                             14 pins over at SS (worst 0.4556 ns against 0.32), 4    partition_signoff_21
+                                           at TT and 4 at FF, the loads of four OAI22x1 drivers
+top sign-off                               OPEN only because the partition reads OPEN, with no     top_signoff_19
+                                           pending row of the top's own
+flat timing across both levels             hold -1.2 ps at SS, ``vld_data[328]`` into the top      own_checks_12
+                                           (section 5.4)
+insertion budgets                          14 of 15 segments outside their budgets                 own_checks_12
+boundary register clocks                   27.9 ps before to 29.9 ps after the partition's mean    own_checks_12
+                                           at SS, against 20 ps
+port reference                             flat and top-level references 5.1 ps apart at SS and    own_checks_12
+                                           16.7 ps at FF
 =========================================  ======================================================  ======================
 
 The SDCs of both levels source ``/opt/signoff/sdc.tcl``, which belongs to
-the sign-off tool, for ``at_mean_arrival``, so the chip's timing run needs
-that file or the reference pins written out in its place.
+the sign-off tool, for ``at_mean_arrival``. The hand-off folder of this
+build (``make handoff``, commit ``285e980``) therefore holds one SDC file
+for each level, mode and corner with the reference register and its
+arrivals written out (section 5.1), beside both levels' GDS, abstract
+LEF, Liberty at SS, TT and FF, netlist and SPEF. ``make handoff-check``
+read every one of these SDC files on the hand-off views alone with no
+warning, and failed, as it must, on a misspelt port and on missing input
+delays.

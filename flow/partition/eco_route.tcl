@@ -81,7 +81,11 @@ if {[file exists $access_file]} {
     set file [open $access_file]
     foreach pin [split [string trim [read $file]] \n] {
         set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
+        # the database keeps the escapes of the router's message
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
         if {$inst eq "NULL"} {
             error "access pin $pin: no cell $inst_name"
         }

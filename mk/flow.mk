@@ -146,14 +146,16 @@ $(PARTITION_BUILD)/eco_route.odb: $(call stamp,flow/partition/eco_route.tcl flow
 # extracted parasitics, so that no wire changes.
 #
 # PARTITION_LAST_ROUTE names the route that the third pass reads. The
-# default, eco_route, takes the first detailed route through the repair
-# after the route (slew buffers, hold where it misses, the changed nets
-# routed again) to the swaps. droute skips that repair, which leaves the
-# slew of a few weak drivers over the limit (partition_signoff_21). The
-# three whole routes of the chain above take about 8.5 h on 11 threads
-# (partition_droute_2, partition_reroute_1 and _2), more than a session on
-# a new machine allows; eco2_routed builds that chain.
-PARTITION_LAST_ROUTE ?= eco_route
+# default, droute, takes the first detailed route straight to the swaps.
+# eco_route adds the repair after the route (slew buffers, hold where it
+# misses, the changed nets routed again), which the slew of a few weak
+# drivers needs (partition_signoff_21); on this partition its router read
+# about 3,500 violations on the untouched route, took 23 to 25 minutes a
+# pass on 11 threads, and stopped at a new pin without access in its third
+# pass (partition_eco_route_5), so it is not the default. The three whole
+# routes of the chain above take about 8.5 h on 11 threads
+# (partition_droute_2, partition_reroute_1 and _2); eco2_routed builds it.
+PARTITION_LAST_ROUTE ?= droute
 
 $(PARTITION_BUILD)/eco3_input.spef: $(call stamp,flow/common/eco_extract.tcl) $(PARTITION_BUILD)/$(PARTITION_LAST_ROUTE).odb
 	$(call run_stage,ECO_EXTRACT_DB=$(PARTITION_BUILD)/$(PARTITION_LAST_ROUTE).odb ECO_EXTRACT_SPEF=$@ \

@@ -89,7 +89,7 @@ $(TOP_BUILD)/4_1_scan.odb: $(call stamp,flow/top/scan_chains.tcl) $(TOP_COMMON) 
 	$(call top_stage,$(IMPL) $(OPENROAD) -no_init -exit flow/top/scan_chains.tcl,4_1_scan)
 
 # The tree and every stage after it follow the routed partition's views
-$(TOP_BUILD)/4_2_cts.odb: $(call stamp,flow/top/cts.tcl flow/common/clock.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_VIEW_STAMPS) $(TOP_IMPL_LEF) $(TOP_BUILD)/4_1_scan.odb
+$(TOP_BUILD)/4_2_cts.odb: $(call stamp,flow/top/cts.tcl flow/top/clock_budget.tcl flow/common/clock.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_VIEW_STAMPS) $(TOP_IMPL_LEF) $(TOP_BUILD)/4_1_scan.odb
 	cmp $(TOP_IMPL_LEF) $(TOP_PARTITION_LEF)
 	$(call top_stage,$(OPENROAD) -no_init -exit flow/top/cts.tcl,4_2_cts)
 
@@ -97,7 +97,7 @@ $(TOP_BUILD)/4_3_repair.odb: $(call stamp,flow/top/cts_repair.tcl flow/common/ho
 	$(call top_stage,$(OPENROAD) -no_init -exit flow/top/cts_repair.tcl,4_3_repair)
 
 # The pictures are drawn offscreen, with no display
-$(TOP_BUILD)/5_groute.odb: $(call stamp,flow/top/groute.tcl flow/top/images.tcl flow/common/hold.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_BUILD)/4_3_repair.odb
+$(TOP_BUILD)/5_groute.odb: $(call stamp,flow/top/groute.tcl flow/top/clock_budget.tcl flow/top/images.tcl flow/common/hold.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_BUILD)/4_3_repair.odb
 	$(call top_stage,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/top/groute.tcl,5_groute)
 
 # Router threads, pinned: a route repeats exactly at a fixed count. 8 since

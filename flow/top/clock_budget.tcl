@@ -107,7 +107,7 @@ proc partition_latency_budget_ps {} {
 # built tree
 proc clock_sink_groups {} {
     global kit_sram
-    set roots {clock_registers band clock_boundary0 0 clock_boundary3 3}
+    set roots {clock_registers band clock_gates band clock_boundary0 0 clock_boundary3 3}
     set ungated {}
     set gated {}
     set lost 0

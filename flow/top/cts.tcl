@@ -24,6 +24,8 @@ set root_buffer  BUFx12_ASAP7_75t_L
 # Partition pins within 15 ps of each other, registers at the pin plus the
 # partition's own latency budget, SRAMs 30 to 40 ps early
 set pin_tolerance_ps    15.0
+set pin_target_ps       290.0
+set big_gate_registers  256
 set sram_lead_ps        35.0
 set sram_delay_buffers  {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
@@ -192,7 +194,33 @@ foreach {side near far} $branches {
     add_buffer $root_buffer $branch $channel_sinks [list $far_x $channel_y] clock_boundary$far
 }
 
-add_buffer $root_buffer $centre [dict get $sink_pins band] [list $centre_x $port_y] clock_registers
+# Gates of 256 registers or more hang on a branch of their own off the
+# centre. On clock_registers the tree builder timed them as macros by the
+# trees below them (about 280 ps from gate to register) and held the free
+# registers back to the latest with eleven delay buffers, so that the band
+# came out at 540 ps and the pins were padded to 320 ps (top record,
+# section 20). Their own branch took the band to 452 ps at the tree, which
+# the padding below brings up to the pins plus the partition's latency.
+set big_gates {}
+set other_sinks {}
+set gx 0.0
+set gy 0.0
+foreach iterm [dict get $sink_pins band] {
+    set name [[$iterm getInst] getName]
+    if {[dict exists $gate_registers $name] && [llength [dict get $gate_registers $name]] >= $big_gate_registers} {
+        lappend big_gates $iterm
+        lassign [iterm_location $iterm] x y
+        set gx [expr {$gx + $x}]
+        set gy [expr {$gy + $y}]
+    } else {
+        lappend other_sinks $iterm
+    }
+}
+puts "[llength $big_gates] gates of $big_gate_registers registers or more on clock_gates"
+set gx [expr {$gx / [llength $big_gates]}]
+set gy [expr {$gy / [llength $big_gates]}]
+add_buffer $root_buffer $centre $other_sinks [list $centre_x $port_y] clock_registers
+add_buffer $root_buffer $centre $big_gates [list $gx $gy] clock_gates
 
 # ----------------------------------------------------------------------------
 # Register trees
@@ -255,6 +283,34 @@ for {set round 0} {$round < 8} {incr round} {
     update_arrivals
 }
 print_arrivals "pins padded"
+
+# The four pins to the plan's 290 ps, or to the band's free registers less
+# the partition's latency budget where those are later, so that the hold
+# repair after the tree sees the pins near where the global route's
+# balancing leaves them
+set gated_names {}
+dict for {gate names} $gate_registers {
+    foreach name $names {
+        dict set gated_names $name 1
+    }
+}
+set band_free {}
+foreach name [dict get $register_names band] {
+    if {![dict exists $gated_names $name]} {
+        lappend band_free $name
+    }
+}
+set pin_target [expr {max($pin_target_ps, [mean_arrival_ps $band_free] - [partition_latency_budget_ps])}]
+puts [format "pin target %.1f ps (band free registers %.1f ps)" $pin_target [mean_arrival_ps $band_free]]
+foreach {index arrival} [partition_arrivals] {
+    set gap [expr {$pin_target - $arrival}]
+    if {$gap > $step_ps / 2} {
+        pad_input [[$block findInst clock_partition$index] findITerm A] [padding_for $gap]
+    }
+}
+detailed_placement -max_displacement $displacement
+update_arrivals
+print_arrivals "pins to target"
 
 # ----------------------------------------------------------------------------
 # Gated groups
@@ -354,19 +410,26 @@ proc ungated_tree_drivers {} {
     return $drivers
 }
 
-# Drivers nearest a pin, at least three
-proc nearby_drivers {drivers iterm} {
+# Drivers nearest a pin, at least three, one of them no later than the
+# given time, within 240 um: with the gates on their own branch the free
+# tree is compact, and one SRAM's three nearest drivers were leaves 54 um
+# away, which left it 88 ps late
+proc nearby_drivers {drivers iterm latest_ps} {
     lassign [$iterm getAvgXY] found pin_x pin_y
     for {set reach 40} {1} {incr reach 20} {
         set limit [ord::microns_to_dbu $reach]
         set found {}
+        set early 0
         foreach driver $drivers {
             lassign $driver net arrival x y
             if {abs($x - $pin_x) + abs($y - $pin_y) <= $limit} {
                 lappend found $driver
+                if {$arrival <= $latest_ps} {
+                    incr early
+                }
             }
         }
-        if {[llength $found] >= 3} {
+        if {[llength $found] >= 3 && ($early > 0 || $reach >= 240)} {
             return $found
         }
     }
@@ -384,7 +447,7 @@ set drivers [ungated_tree_drivers]
 set sram_buffers {}
 set index 0
 foreach iterm $sram_pins {
-    set nearby [lsort -real -index 1 [nearby_drivers $drivers $iterm]]
+    set nearby [lsort -real -index 1 [nearby_drivers $drivers $iterm [expr {$sram_target - 4 * $step_ps}]]]
     set chosen [lindex $nearby 0 0]
     foreach driver $nearby {
         if {[lindex $driver 1] <= $sram_target - 4 * $step_ps} {

@@ -186,3 +186,13 @@ top_final_13,bearberry_fec,final,18.3,0.0,2.2,,,,2026-12-24,f2b3170
 own_checks_12,bearberry_fec,own_checks,20.8,,-1.2,,,,2026-12-24,f2b3170
 top_signoff_18,bearberry_fec,signoff,,,,,,,2026-12-24,f2b3170
 top_signoff_19,bearberry_fec,signoff,19.3,,2.4,,0,5496.3,2026-12-24,285e980
+partition_eco_route_3,fec_partition,eco_route,,,,,,,2026-12-24,2da32c4+
+partition_eco_route_4,fec_partition,eco_route,,,,,,,2026-12-24,2da32c4+
+partition_eco_route_5,fec_partition,eco_route,,,,,,,2026-12-24,d51f2a9
+clock_trace_1,bearberry_fec,route,,,,,,,2026-12-24,2da32c4
+clock_trace_2,bearberry_fec,cts_repair,,,,,,,2026-12-24,2da32c4
+clock_trace_3,bearberry_fec,route,,,,,,,2026-12-24,2da32c4
+clock_trace_4,bearberry_fec,route,,,,,,,2026-12-24,2da32c4
+clock_trial_1,bearberry_fec,cts,,,,,,,2026-12-24,d24545d+
+clock_trial_2,bearberry_fec,groute,-68.4,-232.0,-13.8,,,,2026-12-24,d24545d+
+clock_trial_3,bearberry_fec,groute,-49.9,-124.7,-9.2,,,,2026-12-24,d24545d+

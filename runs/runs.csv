@@ -196,3 +196,5 @@ clock_trace_4,bearberry_fec,route,,,,,,,2026-12-24,2da32c4
 clock_trial_1,bearberry_fec,cts,,,,,,,2026-12-24,d24545d+
 clock_trial_2,bearberry_fec,groute,-68.4,-232.0,-13.8,,,,2026-12-24,d24545d+
 clock_trial_3,bearberry_fec,groute,-49.9,-124.7,-9.2,,,,2026-12-24,d24545d+
+slew_trace_1,fec_partition,groute,,,,,,,2026-12-24,2da32c4
+partition_groute_10,fec_partition,groute,20.4,,6.0,,,11586,2026-12-24,d67a81b+

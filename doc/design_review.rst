@@ -130,13 +130,16 @@ R3-2   serious   hold is repaired by flavour swaps on    the global route's repa
                  misses at FF on lane 0's queue scan     route (``eco_route.tcl``)           the repair after the route
                  paths, the top at its boundary                                              (top_eco_route_3, top_signoff_19)
                  registers
-R3-3   serious   slew over the limit at 8 partition      SRAM grid stacks on the M6 tracks   open: 14 partition pins at SS, the
-                 pins (SS) and 1 top pin; M6             (commit ``91c58c2``) for the M6     loads of four OAI22x1
-                 violations over the west SRAMs; the     violations; none yet for the rest   (partition_signoff_21); top slew
-                 global route takes nets round the                                           met after a 320 ps limit on the
-                 partitions by the west channel                                              design (top_signoff_19); V4 cut
-                 (``net6690``); band logic crowds the                                        pitch 96 nm in the SRAM stacks
-                 west SRAMs                                                                  passed DRC (top_signoff_19)
+R3-3   serious   slew over the limit at 8 partition      SRAM grid stacks on the M6 tracks   open: 14 partition pins at SS
+                 pins (SS) and 1 top pin; M6             (commit ``91c58c2``) for the M6     (partition_signoff_21); cause: the
+                 violations over the west SRAMs; the     violations; a 320 ps limit on the   global route's slew repair runs
+                 global route takes nets round the       top design; a slew round after the  in its first round only, and later
+                 partitions by the west channel          partition global route's repair     rounds' detours took seven nets to
+                 (``net6690``); band logic crowds the    rounds (trial patch); none yet for  486 to 618 ps; a slew round leaves
+                 west SRAMs                              the detours                         none over (partition_groute_10,
+                                                                                             no route yet); top slew met, V4
+                                                                                             cut pitch 96 nm passed DRC
+                                                                                             (top_signoff_19)
 R3-4   serious   flat timing across both levels fails:   none yet                            open: hold -1.2 ps at SS on one
                  func setup at SS (``scan_in[0]`` into                                       port path, setup +20.8 ps, FF met
                  partition 0), hold at SS                                                    (own_checks_12); the partition
@@ -145,7 +148,12 @@ R3-4   serious   flat timing across both levels fails:   none yet               
                  boundary paths                                                              (flat_abstract_1)
 R3-5   minor     the partition's detailed route takes    none yet                            open: 9,490 s, 9 passes
                  about three hours on 11 threads                                             (partition_droute_6); 7,152 s and
-                                                                                             6 in partition_droute_5
+                                                                                             6 in partition_droute_5; the
+                                                                                             repair after the route reads
+                                                                                             about 3,500 violations on the
+                                                                                             untouched route and takes 23 to
+                                                                                             25 min a pass
+                                                                                             (partition_eco_route_5)
 R3-6   minor     the partition's clock tree puts a       none yet                            open: gated trees sized to their
                  BUFx24 root under each of its 612                                           load in a trial (2,112 to 822
                  clock gates                                                                 buffers, 22.8 to 4.7 mW), not

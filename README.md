@@ -25,50 +25,59 @@ the near ones on M7.*
 
 ## Status
 
-The design is **not signed off**. Both levels were built to GDS on a new
-machine from an empty build folder by make, with the flow files of commit
-`f2b3170` (records section 19 of `runs/partition_backend.rst` and of
-`runs/top_backend.rst`), and `signoff` ran whole on each level in both
-modes. Every miss stands in a pending row (`signoff/pending`) with its
-figure and cause.
+The design is **not signed off**. The figures below come from the build of
+section 19 of both records (`runs/partition_backend.rst`,
+`runs/top_backend.rst`), built on a new machine from an empty build folder
+by make with the flow files of commit `f2b3170`, on which `signoff` ran
+whole on each level in both modes. Every miss stands in a pending row
+(`signoff/pending`) with its figure and cause.
 
 * `fec_partition` reads SIGNOFF OPEN with one row, slew on 14 pins at SS
   (partition_signoff_21, repeated by partition_signoff_22): the loads of
-  four OAI22x1 drivers, the largest OAI22 of the kit, which the global
-  route's repair read under its margin. Setup (+17.8 ps) and hold
-  (+3.3 ps) are met at every corner.
-* `bearberry_fec` reads SIGNOFF OPEN with no row of its own (top_signoff_19, --record): 28 items passed, and levels stays open only because the partition reads OPEN. DRC, LVS and routing pass, setup (+19.3 ps) and hold (+2.4 ps) are met at every corner in both modes, and no pin is over its slew limit; power 155.7 mW.
-* The repair after the route (`flow/top/eco_route.tcl`) is the top's
-  default route: it took hold from -40.3 ps to +6.4 ps at SS before its
-  route and routed 8,049 nets with no violation in 18 minutes
-  (top_eco_route_3), against 28 minutes for the whole route. On the
-  partition the same repair reroutes nearly as much as a whole route, and
-  it was stopped in its first pass (partition_eco_route_2).
-* `make handoff` on this build wrote both levels' GDS, LEF, Liberty at
-  three corners (the top's new, `flow/top/abstract.tcl`), netlists, SPEF
-  and twelve stand-alone SDC files; `make handoff-check` read every SDC on
-  the hand-off views alone, and the check failed on a misspelt port and on
-  missing input delays, as it must. The integration notes
-  (`doc/integration.rst`) still carry the figures of an earlier build
-  (own_checks_8) and have not been regenerated.
-* The SRAM grid's stacks take a V4 cut pitch of 96 nm, in place of the
-  80 nm that broke the V4 spacing rule in 2,418 places in top_signoff_15.
-  The top's DRC now passes (top_signoff_19).
-* The clock budgets are further off than on the previous build: 14 of 15
-  insertion segments lie outside (10 before), with the partition clock
-  pins at 300.9 to 325.1 ps against 282.5 to 297.5, since the band's
-  registers came out later and the balancing pads the pins to the band's
-  mean less 230 ps (own_checks_12). Skew is 77.4 ps at SS and 93.7 ps at
-  FF, under the 100 ps limit.
+  seven three-pin nets of OAI22x1 drivers, the largest OAI22 of the kit.
+  Setup (+17.8 ps) and hold (+3.3 ps) are met at every corner. The cause
+  is now known: the global route's stage repairs slew in its first round
+  only, and the later rounds' incremental routes took these nets round
+  detours (486 to 618 ps on the stage's own final parasitics). A slew
+  round after the repair rounds leaves no pin over at the same slack
+  (partition_groute_10, `runs/trials/partition_groute_slew_round.patch`);
+  it needs a whole detailed route of the partition (about 2.6 h) and is
+  not yet in the flow. A buffer put in after the route could not be routed
+  in a session: the router read about 3,500 violations on the untouched
+  route, took 23 to 25 minutes a pass and stopped at a new pin without
+  access in its third pass (partition_eco_route_5; partition record
+  section 21).
+* `bearberry_fec` read SIGNOFF OPEN with no row of its own on that build
+  (top_signoff_19, --record): 28 items passed, and levels stays open only
+  because the partition reads OPEN. DRC, LVS and routing pass, setup
+  (+19.3 ps) and hold (+2.4 ps) are met at every corner in both modes, and
+  no pin is over its slew limit; power 155.7 mW.
+* The top's tree was built again (commit `3885912`, top record section 21):
+  the clock gates of 256 registers or more now hang on a branch of their
+  own, since on the band's tree the tree builder held the free registers
+  back to their deep gated trees with eleven delay buffers and the band
+  came out at about 540 ps (top record section 20). At the global route the
+  partition pins read 289.6 to 301.2 ps against 307.3 to 320.9, the band's
+  free registers 517.7 ps against 551.3, setup -68.4 ps against -99.2 and
+  3,525 hold cells after the tree against 3,973 (top_groute of this
+  build, same as clock_trial_2). That top is being routed and signed off;
+  its figures replace top_signoff_19's once they exist.
+* The clock budgets of the section 19 build: 14 of 15 insertion segments
+  outside, the partition clock pins at 300.9 to 325.1 ps against 282.5 to
+  297.5, the top registers 510.9 to 563.6 against 500 to 540; the
+  partition's own registers (207.3 to 264.2 ps from its pin against 210
+  to 250) and its SRAM leads need its tree built again. Skew 77.4 ps at SS
+  and 93.7 ps at FF (own_checks_12).
 * Flat timing misses hold by 1.2 ps at SS on one port path
   (`vld_data[328]` to `u_llr_memory.load_entries[840]`) and meets setup
-  (+20.8 ps); at FF it passes (own_checks_12). The flat register mean
-  lies 5.1 ps before the top's own at SS and 16.7 ps after it at FF,
-  which the check reports as findings.
+  (+20.8 ps); at FF it passes (own_checks_12).
+* `make handoff` on the section 19 build wrote both levels' views, and the
+  integration notes (`doc/integration.rst`) carry that build's figures
+  (top_signoff_19, partition_signoff_21, own_checks_12).
 
 The RTL is frozen (commit `f1ad41e`, plan section 2.8). The bench,
 coverage and mutant figures come from the sign-off runs named, on that
-RTL, whose bench runs the whole top. CI passed from a clean checkout of `f2b3170` in 813 s. The flow figures come
+RTL, whose bench runs the whole top. CI passed from a clean checkout of `32c372a` in 15 minutes, at low priority beside the top's route. The flow figures come
 from the runs named in the table, whose commits `runs/runs.csv` lists.
 Every figure that rests on the typical-only SRAM model or on a partition
 view is an estimate.
@@ -116,28 +125,29 @@ The earlier builds are recorded in sections 1 to 18 of both records.
 
 ### What is open
 
-* Partition slew: 14 pins at SS, the loads of four OAI22x1 drivers. The
-  repair after the route buffers them, but on the partition it reroutes
-  nearly the whole design; a repair limited to those drivers and their
-  nets is the next step.
-* Clock budgets (DR-1, R3-1): 14 of 15 insertion segments outside. The
-  band's registers came out about 26 ps later at the global route than on
-  the previous build (ungated mean 551.3 ps against 525.3), and the
-  balancing pads the partition pins to that mean less 230 ps, past their
-  budget; the cause of the later band was not traced.
-* Flat timing: hold -1.2 ps at SS on one port path, with the flat register
-  mean 5.1 ps before the top's own; the partition views are optimistic on
-  boundary setup for slow input edges (flat_abstract_1).
+* Partition slew: 14 pins at SS on seven weak-driver nets that the global
+  route's later rounds detoured. The slew round after the repair rounds
+  (trial patch, partition_groute_10) goes into the flow with the next whole
+  route of the partition, about 2.6 h on 11 threads.
+* Clock budgets (DR-1, R3-1): the top's new tree is being routed; the
+  partition's own registers and SRAM leads need the partition's tree built
+  again, with the SRAM branch that R3-6 also needs.
+* Flat timing: hold -1.2 ps at SS on one port path on the section 19
+  build; the partition views are optimistic on boundary setup for slow
+  input edges (flat_abstract_1).
 * The partition's clock tree still puts a BUFx24 root under each of its
   612 clock gates (R3-6): sizing each gated tree to its load cut the tree's
   buffers from 2,112 to 822 and its clock power from 22.8 to 4.7 mW at SS
-  in a trial on this build's placement, but the SRAM clock pins lost their
-  lead (records section 18 of `runs/partition_backend.rst`), so it was not
-  taken into the build.
+  in a trial, but the SRAM clock pins lost their lead (partition record
+  section 18), so it was not taken into the build.
+* The partition's repair after the route is not usable in a session
+  (partition record section 21), and its whole detailed route takes 2.6 h
+  (R3-5), so a partition change and a release run from a clean checkout
+  do not fit one session yet.
 * The global route's detours of the far branches and of nets round the
   partitions are measured but not removed. The band's logic sits in its
-  western two thirds, pulled by the west-edge ports (records section 19
-  of `runs/top_backend.rst`); it was not moved.
+  western two thirds, pulled by the west-edge ports (top record section
+  19); it was not moved.
 
 Known weaknesses: two of the 20 control mutants survive (94, the reset
 term of a Q buffer entry's clock gate, and 105, a lane enable of a check
@@ -177,8 +187,8 @@ The test command, which CI runs, is:
 
     make ci
 
-On this machine it passed from a clean checkout of commit `f2b3170` in
-14 minutes (813 s).
+On this machine it passed from a clean checkout of commit `32c372a` in
+15 minutes, run at low priority beside a top route.
 
 It runs `signoff` on lock, design, bench, coverage and mutants at the top and
 on lock, design and bench for the partition, the partition flow through

@@ -150,8 +150,19 @@ $(TOP_BUILD)/5_eco_route_input.spef: $(call stamp,flow/common/eco_extract.tcl) $
 	$(call top_stage,ECO_EXTRACT_DB=$(TOP_BUILD)/5_route.odb ECO_EXTRACT_SPEF=$@ \
 	    $(OPENROAD) -no_init -exit flow/common/eco_extract.tcl,5_eco_route_extract)
 
+# A try that ends at a pin without access (exit 3) has listed the pin,
+# and the next try, in a new session, takes its cell's wires out too
+# (eco_route.tcl). Four tries at most.
+TOP_ECO_ROUTE_TRIES := 4
 $(TOP_BUILD)/5_eco_route.odb: $(call stamp,flow/top/eco_route.tcl flow/common/eco.tcl flow/common/hold.tcl) $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_VIEW_STAMPS) $(TOP_BUILD)/5_eco_route_input.spef
-	$(call top_stage,FLOW_THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) -no_init -exit flow/top/eco_route.tcl,5_eco_route)
+	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	rm -f $(TOP_BUILD)/reports/5_eco_route_access_pins.txt
+	set -o pipefail; for try in $$(seq $(TOP_ECO_ROUTE_TRIES)); do \
+	    log=$(TOP_BUILD)/logs/5_eco_route_try$$try.log; start=$$(date +%s); \
+	    { FLOW_THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) -no_init -exit flow/top/eco_route.tcl; } 2>&1 | tee $$log; status=$$?; \
+	    echo "stage 5_eco_route, try $$try: $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $$log; \
+	    if [ $$status -ne 3 ]; then exit $$status; fi; \
+	done; echo "5_eco_route: a pin without access after $(TOP_ECO_ROUTE_TRIES) tries"; exit 1
 
 # TOP_LAST_ROUTE names the route that the third pass reads. The default,
 # 5_eco_route, repairs hold and slew on the extracted first route and

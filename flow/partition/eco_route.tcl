@@ -131,5 +131,8 @@ set drc_file [open $build_dir/reports/eco_route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
 close $drc_file
 puts "ECO: repair and route [expr {[clock seconds] - $start}] s, router violations $violations"
+if {$violations > 0} {
+    error "the route left $violations violations"
+}
 
 write_db $build_dir/eco_route.odb

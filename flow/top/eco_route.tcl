@@ -64,6 +64,30 @@ timing_summary "repair" $report
 set changed [eco_legalize $block $before {27 40}]
 lassign [eco_unroute $block $changed 1.0] cells neighbours nets
 puts "ECO: $cells cells added or resized, $neighbours cells beside them, $nets nets unrouted"
+
+# Pins that an earlier try of this stage could not reach (DRT-1231): their
+# cells and the cells within 1 um lose their wires too. make runs the stage
+# again in a new session while a try ends with such a pin (mk/flow_top.mk).
+set access_file $out_dir/reports/5_eco_route_access_pins.txt
+set access_cells {}
+if {[file exists $access_file]} {
+    set file [open $access_file]
+    foreach pin [split [string trim [read $file]] \n] {
+        set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        # the database keeps the escapes of the router's message
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "access pin $pin: no cell $inst_name"
+        }
+        lappend access_cells $inst
+    }
+    close $file
+}
+lassign [eco_unroute $block $access_cells 1.0] cells neighbours nets
+puts "ECO: $cells cells of pins without access, $neighbours cells beside them, $nets nets unrouted"
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $out_dir/reports/5_eco_route_congestion.rpt
 global_connect
@@ -71,13 +95,30 @@ if {[count_open_supply_pins] > 0} {
     error "supply pins without a net"
 }
 
-# A pin that the router cannot reach stops it (DRT-1231): its cell and
-# the cells within 1 um lose their wires and the route runs again, twice
-# at most, then the design is routed whole on its guides
-# (eco_detailed_route).
+# A pin that the router cannot reach stops it (DRT-1231). A second route
+# in the same session after such a stop ended with 6,337 violations after
+# eight passes, where the first try had read 15,418 after its first pass
+# and none at its end (top_eco_route_4 and _3), so the session ends
+# instead: the pins go to the access file and make runs the stage again.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set route_options [list -droute_end_iter 8 -output_drc $out_dir/reports/5_eco_route_drc.rpt -verbose 1]
-puts "ECO: [eco_detailed_route $block $route_options 1.0 3] detailed routes run"
+utl::teeStringBegin
+set failed [catch {detailed_route {*}$route_options} message]
+set output [utl::teeStringEnd]
+if {$failed} {
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {[llength $pins] == 0} {
+        error "detailed route stopped: $message"
+    }
+    set file [open $access_file a]
+    foreach {match pin} $pins {
+        puts $file $pin
+        puts "ECO: no access at $pin"
+    }
+    close $file
+    puts "ECO: route stopped at [expr {[llength $pins] / 2}] pins without access, [expr {[clock seconds] - $start}] s"
+    exit 3
+}
 set drc_file [open $out_dir/reports/5_eco_route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
 close $drc_file
@@ -86,6 +127,9 @@ puts $line
 set file [open $report a]
 puts $file $line
 close $file
+if {$violations > 0} {
+    error "the route left $violations violations"
+}
 
 check_antennas -report_file $out_dir/reports/5_eco_route_antennas.rpt
 write_db $out_dir/5_eco_route.odb

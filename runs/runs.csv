@@ -198,3 +198,7 @@ clock_trial_2,bearberry_fec,groute,-68.4,-232.0,-13.8,,,,2026-12-24,d24545d+
 clock_trial_3,bearberry_fec,groute,-49.9,-124.7,-9.2,,,,2026-12-24,d24545d+
 slew_trace_1,fec_partition,groute,,,,,,,2026-12-24,2da32c4
 partition_groute_10,fec_partition,groute,20.4,,6.0,,,11586,2026-12-24,d67a81b+
+top_cts_11,bearberry_fec,cts,3.0,0.0,7.9,,,,2026-12-24,3885912
+top_groute_17,bearberry_fec,groute,-68.4,-232.0,-13.8,,,,2026-12-24,3885912
+top_droute_9,bearberry_fec,droute,,,,,0,,2026-12-24,3885912
+top_eco_route_4,bearberry_fec,eco_route,,,,,6337,,2026-12-24,3885912

@@ -85,6 +85,28 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$setup_ps >= 0 && $hold_ps >= 0} break
 }
 
+# Slew once more on the last incremental route's parasitics: its detours
+# are seen by no round's repair. On partition_groute_9 seven three-pin nets
+# of OAI22x1 drivers, 31 to 49 um between their pins, read 486 to 618 ps at
+# their loads on the stage's own final parasitics against the 320 ps limit,
+# and sign-off read 0.4556 ns there (partition_signoff_21). Two rounds at
+# most, as at the top.
+proc slew_pins {} {
+    tee -variable text {report_check_types -max_slew -violators}
+    return [regexp -all -line {\(VIOLATED\)} $text]
+}
+puts "slew: [slew_pins] pins over after the repair rounds"
+for {set round 1} {$round <= 2 && [slew_pins] > 0} {incr round} {
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 10
+    detailed_placement -max_displacement {1000 200}
+    check_placement -verbose
+    global_route -end_incremental \
+        -congestion_report_file $build_dir/reports/groute_slew_congestion_$round.rpt
+    estimate_parasitics -global_routing
+    puts "slew: [slew_pins] pins over after slew round $round"
+}
+
 global_connect
 set open_pins [count_open_supply_pins]
 if {$open_pins > 0} {

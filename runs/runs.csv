@@ -202,3 +202,7 @@ top_cts_11,bearberry_fec,cts,3.0,0.0,7.9,,,,2026-12-24,3885912
 top_groute_17,bearberry_fec,groute,-68.4,-232.0,-13.8,,,,2026-12-24,3885912
 top_droute_9,bearberry_fec,droute,,,,,0,,2026-12-24,3885912
 top_eco_route_4,bearberry_fec,eco_route,,,,,6337,,2026-12-24,3885912
+partition_cts_trial_2,fec_partition,cts_repair,26.2,0,3.6,,,10820,2026-12-24,c29fe2a+
+partition_cts_trial_3,fec_partition,cts_repair,24.8,0,3.3,,,,2026-12-24,c29fe2a+
+partition_cts_trial_4,fec_partition,cts_repair,18.2,0,4.1,,,,2026-12-24,c29fe2a+
+partition_cts_trial_5,fec_partition,cts_repair,18.2,0,1.4,,,,2026-12-24,c29fe2a+

@@ -1,7 +1,8 @@
 # ============================================================================
 # latency_dump.tcl : each register's clock latency in a partition database
 # ============================================================================
-# Trial script, not part of the flow. Reads TREE_DB at SS, with TREE_SPEF's
+# Trial script, not part of the flow. Reads TREE_DB at SS (or at the one
+# corner TREE_CORNER names: slow, fast or typical), with TREE_SPEF's
 # parasitics where given and placement parasitics (clock wires at M5)
 # otherwise, and writes TREE_OUT: for each register clock pin its latency
 # from the clock port's load pin in ps, its driver cell, the driver's
@@ -14,14 +15,22 @@ source flow/partition/settings_backend.tcl
 set_thread_count 4
 
 read_db $::env(TREE_DB)
-read_kit_liberty
+set corner slow
+if {[info exists ::env(TREE_CORNER)]} {
+    set corner $::env(TREE_CORNER)
+}
+source $kit_dir/liberty_suppressions.tcl
+define_corners $corner
+foreach file [kit_liberty $corner] {
+    read_liberty -corner $corner $file
+}
+read_liberty -corner $corner $kit_sram_lib
 set ::scan_enable_free 1
 set ::clock_tree_built 1
 read_sdc_strict $func_sdc
 set_propagated_clock [all_clocks]
 if {[info exists ::env(TREE_SPEF)] && $::env(TREE_SPEF) ne ""} {
-    read_spef -corner slow $::env(TREE_SPEF)
-    read_spef -corner fast $::env(TREE_SPEF)
+    read_spef -corner $corner $::env(TREE_SPEF)
 } else {
     set_kit_routing $min_routing_layer $max_routing_layer $min_clock_layer
     set_wire_rc -clock -layer M5

@@ -206,3 +206,5 @@ partition_cts_trial_2,fec_partition,cts_repair,26.2,0,3.6,,,10820,2026-12-24,c29
 partition_cts_trial_3,fec_partition,cts_repair,24.8,0,3.3,,,,2026-12-24,c29fe2a+
 partition_cts_trial_4,fec_partition,cts_repair,18.2,0,4.1,,,,2026-12-24,c29fe2a+
 partition_cts_trial_5,fec_partition,cts_repair,18.2,0,1.4,,,,2026-12-24,c29fe2a+
+partition_cts_trial_6,fec_partition,cts_repair,18.2,0,1.4,,,,2026-12-24,c29fe2a+
+partition_cts_trial_5_groute,fec_partition,groute,19.4,,5.9,,,,2026-12-24,c29fe2a+

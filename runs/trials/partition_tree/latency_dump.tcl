@@ -3,8 +3,9 @@
 # ============================================================================
 # Trial script, not part of the flow. Reads TREE_DB at SS (or at the one
 # corner TREE_CORNER names: slow, fast or typical), with TREE_SPEF's
-# parasitics where given and placement parasitics (clock wires at M5)
-# otherwise, and writes TREE_OUT: for each register clock pin its latency
+# parasitics where given, a global route's where TREE_GROUTE is set (the
+# database routed again as groute.tcl routes it), and placement parasitics
+# (clock wires at M5) otherwise, and writes TREE_OUT: for each register clock pin its latency
 # from the clock port's load pin in ps, its driver cell, the driver's
 # master and the driver net's fanout.
 
@@ -31,6 +32,12 @@ read_sdc_strict $func_sdc
 set_propagated_clock [all_clocks]
 if {[info exists ::env(TREE_SPEF)] && $::env(TREE_SPEF) ne ""} {
     read_spef -corner $corner $::env(TREE_SPEF)
+} elseif {[info exists ::env(TREE_GROUTE)]} {
+    # Global route again, as groute.tcl routes, and its parasitics
+    set_kit_routing $min_routing_layer $max_routing_layer $min_clock_layer
+    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+    global_route -congestion_iterations 30
+    estimate_parasitics -global_routing
 } else {
     set_kit_routing $min_routing_layer $max_routing_layer $min_clock_layer
     set_wire_rc -clock -layer M5

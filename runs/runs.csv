@@ -209,3 +209,5 @@ partition_cts_trial_5,fec_partition,cts_repair,18.2,0,1.4,,,,2026-12-24,c29fe2a+
 partition_cts_trial_6,fec_partition,cts_repair,18.2,0,1.4,,,,2026-12-24,c29fe2a+
 partition_cts_trial_5_groute,fec_partition,groute,19.4,,5.9,,,,2026-12-24,c29fe2a+
 partition_cts_trial_7,fec_partition,groute,17.2,,-4.2,,,,2026-12-24,c29fe2a+
+partition_signoff_23,fec_partition,signoff,23.9,,3.7,,0,8429.3,2026-12-24,c29fe2a
+partition_signoff_24,fec_partition,signoff,23.9,,3.7,,0,8429.3,2026-12-24,c29fe2a

@@ -15,15 +15,15 @@ bearberry_fec,timed_endpoints,36146
 bearberry_fec,wire_length_um,654344
 fec_partition,bench_circulant_rate,0.8169
 fec_partition,bench_layer_turnaround,13
-fec_partition,cell_area_um2,8426.63
+fec_partition,cell_area_um2,8429.3
 fec_partition,core_area_um2,16736.2
 fec_partition,die_area_um2,17365.8
 fec_partition,excepted_endpoints,0
 fec_partition,exceptions,1
-fec_partition,hold_slack_ns,0.003279
+fec_partition,hold_slack_ns,0.003665
 fec_partition,period_ns,1.176
-fec_partition,power_mw,27.9021
-fec_partition,setup_slack_ns,0.017828
+fec_partition,power_mw,27.9036
+fec_partition,setup_slack_ns,0.02391
 fec_partition,synth_cells,45275
 fec_partition,timed_endpoints,42067
-fec_partition,wire_length_um,358588
+fec_partition,wire_length_um,358247

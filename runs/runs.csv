@@ -211,3 +211,6 @@ partition_cts_trial_5_groute,fec_partition,groute,19.4,,5.9,,,,2026-12-24,c29fe2
 partition_cts_trial_7,fec_partition,groute,17.2,,-4.2,,,,2026-12-24,c29fe2a+
 partition_signoff_23,fec_partition,signoff,23.9,,3.7,,0,8429.3,2026-12-24,c29fe2a
 partition_signoff_24,fec_partition,signoff,23.9,,3.7,,0,8429.3,2026-12-24,c29fe2a
+partition_groute_11,fec_partition,groute,20.4,,6.0,0,,,2026-12-24,c29fe2a
+partition_droute_7,fec_partition,droute,,,,,0,,2026-12-24,c29fe2a
+partition_eco_16,fec_partition,eco,13.3,,2.6,,,,2026-12-24,c29fe2a

@@ -130,35 +130,41 @@ R3-2   serious   hold is repaired by flavour swaps on    the global route's repa
                  misses at FF on lane 0's queue scan     route (``eco_route.tcl``)           the repair after the route
                  paths, the top at its boundary                                              (top_eco_route_3, top_signoff_19)
                  registers
-R3-3   serious   slew over the limit at 8 partition      SRAM grid stacks on the M6 tracks   open: 14 partition pins at SS
-                 pins (SS) and 1 top pin; M6             (commit ``91c58c2``) for the M6     (partition_signoff_21); cause: the
-                 violations over the west SRAMs; the     violations; a 320 ps limit on the   global route's slew repair runs
-                 global route takes nets round the       top design; a slew round after the  in its first round only, and later
-                 partitions by the west channel          partition global route's repair     rounds' detours took seven nets to
-                 (``net6690``); band logic crowds the    rounds (trial patch); none yet for  486 to 618 ps; a slew round leaves
-                 west SRAMs                              the detours                         none over (partition_groute_10,
-                                                                                             no route yet); top slew met, V4
-                                                                                             cut pitch 96 nm passed DRC
-                                                                                             (top_signoff_19)
+R3-3   serious   slew over the limit at 8 partition      SRAM grid stacks on the M6 tracks   closed: no pin over at either
+                 pins (SS) and 1 top pin; M6             (commit ``91c58c2``) for the M6     level; partition: the slew round
+                 violations over the west SRAMs; the     violations; a 320 ps limit on the   left none over at the global
+                 global route takes nets round the       top design; a slew round after the  route and none at sign-off
+                 partitions by the west channel          partition global route's repair     (partition_groute_11,
+                 (``net6690``); band logic crowds the    rounds (commit ``c29fe2a``); none   partition_signoff_24); top slew
+                 west SRAMs                              yet for the detours                 met, V4 cut pitch 96 nm passed
+                                                                                             DRC (top_signoff_19); the
+                                                                                             detours stay measured, not
+                                                                                             removed
 R3-4   serious   flat timing across both levels fails:   none yet                            open: hold -1.2 ps at SS on one
                  func setup at SS (``scan_in[0]`` into                                       port path, setup +20.8 ps, FF met
                  partition 0), hold at SS                                                    (own_checks_12); the partition
                  (``vld_data[309]``) and at FF; the                                          views read ``scan_in`` setup
                  partition abstract is optimistic on                                         152.1 ps better than flat timing
                  boundary paths                                                              (flat_abstract_1)
-R3-5   minor     the partition's detailed route takes    none yet                            open: 9,490 s, 9 passes
-                 about three hours on 11 threads                                             (partition_droute_6); 7,152 s and
-                                                                                             6 in partition_droute_5; the
-                                                                                             repair after the route reads
-                                                                                             about 3,500 violations on the
+R3-5   minor     the partition's detailed route takes    none yet                            open: 7,945 s, 8 passes on 11
+                 about three hours on 11 threads                                             threads (partition_droute_7);
+                                                                                             9,490 s and 9 passes in
+                                                                                             partition_droute_6; the repair
+                                                                                             after the route reads about
+                                                                                             3,500 violations on the
                                                                                              untouched route and takes 23 to
                                                                                              25 min a pass
                                                                                              (partition_eco_route_5)
-R3-6   minor     the partition's clock tree puts a       none yet                            open: gated trees sized to their
-                 BUFx24 root under each of its 612                                           load in a trial (2,112 to 822
-                 clock gates                                                                 buffers, 22.8 to 4.7 mW), not
-                                                                                             taken: SRAM lead 23.8 ps
-                                                                                             (partition_cts_trial_1)
+R3-6   minor     the partition's clock tree puts a       each gate's buffer and each free    open: in trials, 823 tree buffers
+                 BUFx24 root under each of its 612       leaf sized to a common target per   (219 um2) against 2,116 (879
+                 clock gates                             tree, SRAMs on buffers of their     um2), clock power 5.5 against
+                                                         own (trial patch), sized again on   22.8 mW at SS, registers 223.0
+                                                         the global route's parasitics       to 249.3 ps on placement
+                                                         (trial)                             parasitics and 233.0 to 259.4
+                                                                                             ps at the global route
+                                                                                             (partition_cts_trial_5 and _7,
+                                                                                             partition record section 22);
+                                                                                             not yet built or routed
 R3-7   minor     mutants 94 (the reset term of a slot    random start values in a reset      open: both argued equivalent from
                  clock gate) and 105 (a lane enable of   run and a check that a disabled     the RTL, no formal proof; 18 of 20
                  a check node's slot gate) survive       lane holds across a change of Z;    control mutants caught

@@ -214,3 +214,9 @@ partition_signoff_24,fec_partition,signoff,23.9,,3.7,,0,8429.3,2026-12-24,c29fe2
 partition_groute_11,fec_partition,groute,20.4,,6.0,0,,,2026-12-24,c29fe2a
 partition_droute_7,fec_partition,droute,,,,,0,,2026-12-24,c29fe2a
 partition_eco_16,fec_partition,eco,13.3,,2.6,,,,2026-12-24,c29fe2a
+top_cts_12,bearberry_fec,cts,,,,,,,2026-12-24,459ffb3
+top_repair_10,bearberry_fec,cts_repair,10.1,0.0,5.7,,,,2026-12-24,459ffb3
+top_groute_18,bearberry_fec,groute,-50.6,-270.7,-19.8,0,,,2026-12-24,459ffb3
+top_droute_10,bearberry_fec,droute,,,,,0,,2026-12-24,459ffb3
+top_eco_route_5,bearberry_fec,eco_route,-65.7,-620.7,6.2,,0,,2026-12-24,459ffb3
+top_signoff_20,bearberry_fec,signoff,-15.1,,-3.8,,0,,2026-12-24,459ffb3

@@ -25,55 +25,26 @@ the near ones on M7.*
 
 ## Status
 
-The design is **not signed off**. The figures below come from the build of
-section 19 of both records (`runs/partition_backend.rst`,
-`runs/top_backend.rst`), built on a new machine from an empty build folder
-by make with the flow files of commit `f2b3170`, on which `signoff` ran
-whole on each level in both modes. Every miss stands in a pending row
-(`signoff/pending`) with its figure and cause.
+The design is **not signed off**. On a new machine both levels were built
+by make from an empty build folder (flow files of commit `c29fe2a`):
 
-* `fec_partition` reads SIGNOFF OPEN with one row, slew on 14 pins at SS
-  (partition_signoff_21, repeated by partition_signoff_22): the loads of
-  seven three-pin nets of OAI22x1 drivers, the largest OAI22 of the kit.
-  Setup (+17.8 ps) and hold (+3.3 ps) are met at every corner. The cause
-  is now known: the global route's stage repairs slew in its first round
-  only, and the later rounds' incremental routes took these nets round
-  detours (486 to 618 ps on the stage's own final parasitics). A slew
-  round after the repair rounds leaves no pin over at the same slack
-  (partition_groute_10, `runs/trials/partition_groute_slew_round.patch`);
-  it needs a whole detailed route of the partition (about 2.6 h) and is
-  not yet in the flow. A buffer put in after the route could not be routed
-  in a session: the router read about 3,500 violations on the untouched
-  route, took 23 to 25 minutes a pass and stopped at a new pin without
-  access in its third pass (partition_eco_route_5; partition record
-  section 21).
-* `bearberry_fec` read SIGNOFF OPEN with no row of its own on that build
-  (top_signoff_19, --record): 28 items passed, and levels stays open only
-  because the partition reads OPEN. DRC, LVS and routing pass, setup
-  (+19.3 ps) and hold (+2.4 ps) are met at every corner in both modes, and
-  no pin is over its slew limit; power 155.7 mW.
-* The top's tree was built again (commit `3885912`, top record section 21):
-  the clock gates of 256 registers or more now hang on a branch of their
-  own, since on the band's tree the tree builder held the free registers
-  back to their deep gated trees with eleven delay buffers and the band
-  came out at about 540 ps (top record section 20). At the global route the
-  partition pins read 289.6 to 301.2 ps against 307.3 to 320.9, the band's
-  free registers 517.7 ps against 551.3, setup -68.4 ps against -99.2 and
-  3,525 hold cells after the tree against 3,973 (top_groute of this
-  build, same as clock_trial_2). That top is being routed and signed off;
-  its figures replace top_signoff_19's once they exist.
-* The clock budgets of the section 19 build: 14 of 15 insertion segments
-  outside, the partition clock pins at 300.9 to 325.1 ps against 282.5 to
-  297.5, the top registers 510.9 to 563.6 against 500 to 540; the
-  partition's own registers (207.3 to 264.2 ps from its pin against 210
-  to 250) and its SRAM leads need its tree built again. Skew 77.4 ps at SS
-  and 93.7 ps at FF (own_checks_12).
-* Flat timing misses hold by 1.2 ps at SS on one port path
-  (`vld_data[328]` to `u_llr_memory.load_entries[840]`) and meets setup
-  (+20.8 ps); at FF it passes (own_checks_12).
-* `make handoff` on the section 19 build wrote both levels' views, and the
-  integration notes (`doc/integration.rst`) carry that build's figures
-  (top_signoff_19, partition_signoff_21, own_checks_12).
+* `fec_partition` reads **SIGNOFF PASS**, 28 checks passed
+  (partition_signoff_24, --record): the global route's slew round left no
+  pin over the slew limit; setup +23.9 ps, hold +3.7 ps; its detailed route
+  took 7,945 s in 8 passes on 11 threads (partition record section 23).
+* `bearberry_fec` reads SIGNOFF FAIL on slack only (top_signoff_20,
+  --record): setup -15.1 ps at SS on `vst_ready` to the output clock gate's
+  enable, hold -3.8 ps at SS (and -0.02 ps at TT) on `vld_data[338]`;
+  routing, DRC, LVS, electrical, IR and levels pass (top record section 23).
+  No pending row covers these; they are open.
+* The own checks on this build exited 2 (not yet read). The figures in the
+  table below that name own_checks_12 and top_signoff_19 come from the
+  previous build and are superseded for the top by top_signoff_20.
+* Clock budgets stay open: at the top's global route the band's registers
+  came 41 ps later than at the tree, and the partition pins were padded to
+  314 to 324 ps. The partition tree trials (partition record section 22)
+  cut its tree buffers from 2,116 to 823 and clock power at SS from 22.8 to
+  5.5 mW and narrow its spread, but are not yet in the flow.
 
 The RTL is frozen (commit `f1ad41e`, plan section 2.8). The bench,
 coverage and mutant figures come from the sign-off runs named, on that

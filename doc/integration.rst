@@ -596,7 +596,11 @@ with every other port, against 2.0 ns from the reference register at a
 clock gates, through the top's buffer tree to each partition pin, where
 the partition allows 2,300 ps. In ``func`` mode ``scan_en`` is held at 0
 by case analysis, so the chip must hold it low in operation. The SRAM
-wrappers hold the chip enables low while ``scan_en`` is 1.
+wrappers hold the chip enables low while ``scan_en`` is 1, but the
+registers that a shift loads can write both memories in the edges after
+``scan_en`` falls, so their contents are not defined after a shift, and a
+reset with ``scan_en`` at 0 must follow it (Bearberry-FEC slot interface,
+section 2.3).
 
 The flat timing of own_checks_12 reads +6,544.4 ps of setup in ``shift``
 at SS, from ``scan_en`` to a register of ``u_partition0``, and the hold

@@ -60,7 +60,9 @@ holds fewer than two operations, likewise ``vld_ready`` for the load skid
 buffer. A sender may hold valid, drop it or change its data in any cycle in
 which no transfer takes place. A load word stays in the skid buffer until
 its VLOAD has written it, so VLOADs in a row take two words every three
-cycles.
+cycles. A store word taken at edge t frees its place for a VSTORE that
+leaves decode at edge t + 1, so VSTOREs in a row send four words every six
+cycles while ``vst_ready`` is 1.
 
 ``vst_valid`` stays high with ``vst_data`` unchanged until the edge at which
 ``vst_ready`` is 1, and only a reset withdraws a word (section 2.2). Store
@@ -123,15 +125,17 @@ A reset has these effects.
   status register reads 0, and the configuration returns to Z = 64, offset
   0 and 32 layers.
 * The LLR memory and the check-message memory keep their contents, except
-  that operations accepted before edge A can still write the LLR memory up
-  to edge A + 1 and the check-message memory up to edge A + 3.
+  after a scan shift (section 2.3), and except that operations accepted
+  before edge A can still write the LLR memory up to edge A + 1 and the
+  check-message memory up to edge A + 3. A program may read a word kept
+  through the reset. A word that such an operation could still write holds
+  its old or its new value.
 * The vector registers and normalization registers of every lane are not
   defined after the reset, because their clock gates are held open
   through it and they load whatever their inputs carry.
 
-After a reset a program loads every LLR address that it reads (VLOAD or
-RSTORE), starts each codeword with ``init`` set and writes each vector
-register before it reads it.
+After a reset a program starts each codeword with ``init`` set and writes
+each vector register before it reads it.
 
 The testbench resets the slot at the start of every case, with ``rst_n``
 low for five edges, and presents an operation and a load word in the first
@@ -191,10 +195,13 @@ first transfers at edge B + 2                   every run
 --------------
 
 While ``scan_en`` is 1 every register of the slot shifts along the eight
-chains from ``scan_in`` to ``scan_out``, and the SRAM chip enables are held
-low, so the memories keep their contents. The outputs are then not defined
-and the inputs are ignored. A reset with ``scan_en`` at 0 must follow a
-shift before operations are sent.
+chains from ``scan_in`` to ``scan_out``, and the inputs are ignored. The
+SRAM chip enables are held low during a shift, but the registers that it
+loads can write both memories in the edges after ``scan_en`` falls, so the
+contents of both memories are not defined after a shift. The outputs are
+not defined from the start of a shift until the reset that must follow it.
+A reset with ``scan_en`` at 0 must follow a shift before operations are
+sent.
 
 3. Data flow
 ============
@@ -396,8 +403,10 @@ operations.
 
 An address is pending from the issue of an UPDATE or RSTORE to it until its
 write-back is written. Any operation that reads or writes a pending address
-waits. So a VLOAD to an address whose update is in flight lands after the
-write-back, and a VSTORE returns the updated column.
+waits, and leaves decode at the edge at which the write-back is written, at
+the earliest, so its read or load write follows the write. So a VLOAD to an
+address whose update is in flight lands after the write-back, and a VSTORE
+returns the updated column.
 
 5.2 LLR bank slots
 ------------------
@@ -449,8 +458,9 @@ lanes, which these rules never allow, since at most 6 columns of closed
 layers and 10 of the open layer are held. RSTORE waits while any column is
 held for write-back.
 
-A discarded operation leaves decode at once and waits on none of the
-conditions above. This also holds for a CONFIG packet with an invalid field.
+A discarded operation is not issued: it leaves decode at once, waits on
+none of the conditions above, and neither holds idle low nor delays a
+CONFIG or CLEAR. This also holds for a CONFIG packet with an invalid field.
 
 5.5 Requests that meet
 ----------------------
@@ -580,25 +590,25 @@ The software-visible state of the slot is listed in the following table.
 Only the status register can be read at a port. The others are seen
 through the results of the operations that use them.
 
-========================  ================  ============  ====================================
-State                     Size              After reset   Written by
-========================  ================  ============  ====================================
-configuration z           7 bits            64            CONFIG (section 4.1)
-configuration offset      3 bits            0             CONFIG
-configuration layers      6 bits            32            CONFIG
-status                    32 bits           0             every edge (section 6.2)
-clean-layer count         6 bits per        0             write-back of a layer's last column
+========================  ================  ==================  ====================================
+State                     Size              After reset         Written by
+========================  ================  ==================  ====================================
+configuration z           7 bits            64                  CONFIG (section 4.1)
+configuration offset      3 bits            0                   CONFIG
+configuration layers      6 bits            32                  CONFIG
+status                    32 bits           0                   every edge (section 6.2)
+clean-layer count         6 bits per        0                   write-back of a layer's last column
                           codeword
-open layer                entry, codeword,  closed        first and last UPDATE of a layer
+open layer                entry, codeword,  closed              first and last UPDATE of a layer
                           init, columns
                           used
-vector registers          8 x 8 bits per    not defined   BUTTERFLY, RLOAD, MLOAD
+vector registers          8 x 8 bits per    not defined         BUTTERFLY, RLOAD, MLOAD
                           lane
-normalization register    8 bits per lane   not defined   BUTTERFLY with ``step`` set
-LLR memory                128 x 512 bits    kept          VLOAD, write-back of UPDATE, RSTORE
-check-message memory      64 x 32 bits per  kept          last UPDATE of a layer, MSTORE
+normalization register    8 bits per lane   not defined         BUTTERFLY with ``step`` set
+LLR memory                128 x 512 bits    kept (section 2.2)  VLOAD, write-back of UPDATE, RSTORE
+check-message memory      64 x 32 bits per  kept (section 2.2)  last UPDATE of a layer, MSTORE
                           lane
-========================  ================  ============  ====================================
+========================  ================  ==================  ====================================
 
 6.1 Configuration
 -----------------
@@ -631,11 +641,12 @@ Bits     Name             Set                                     Cleared
 =======  ===============  ======================================  ==================================
 
 Idle reads 1 when no operation waits in the op skid buffer or is taken at
-that edge, no operation or write-back pop left decode in the 8 edges
-before, no column is held for write-back and every store word has been
-taken at the port. Load words waiting in the load skid buffer do not
-matter. Idle therefore rises 9 edges after the last issue or pop at the
-earliest.
+that edge, no operation was issued and no write-back pop left decode in
+the 8 edges before, no column is held for write-back and every store word
+was taken at the port at an earlier edge. Load words waiting in the load
+skid buffer do not matter. Idle therefore rises 9 edges after the last
+issue or pop at the earliest, and a store word taken at edge t lets it
+read 1 after edge t + 1 at the earliest.
 
 Bits 1, 2 and 20:16 are sticky. A bit that is set stays set until a CLEAR
 that selects it or a reset, and a further event leaves it set. When a set

@@ -592,8 +592,11 @@ over 500 ps.
 Clock gates are the ICGx1 cell in ``fec_clock_gate``, one for each register
 bank. Its SE pin takes ``scan_en``, which clocks every register in shift,
 and reset is ORed into the enable to open every gate for the synchronous
-reset. The SRAM wrappers hold the chip enable low while ``scan_en`` is 1.
-The two modes are listed below.
+reset. The SRAM wrappers hold the chip enable low while ``scan_en`` is 1,
+but the registers that a shift loads can write both memories in the edges
+after ``scan_en`` falls, so their contents are not defined after a shift
+(Bearberry-FEC slot interface, section 2.3). The two modes are listed
+below.
 
 =====  ========  ===================================  ===============================================
 Mode   Period    ``scan_en``                          Port budgets

@@ -27,7 +27,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=reset", "+test=degree10", "+test=rails", "+test=turbo",
                  "+test=backpressure +seed=1", "+test=lanes", "+test=zsweep",
-                 "+test=hazards +case=hazards,meets", "+test=illegal", "+test=backpressure +seed=3 +case=zsweep",
+                 "+test=hazards +case=hazards,meets,flight", "+test=illegal", "+test=backpressure +seed=3 +case=zsweep",
                  "+test=reset +seed=3 +case=turbo +verilator+rand+reset+2 +verilator+seed+3"]
   },
   "spec": "doc/interface.rst",

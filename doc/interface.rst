@@ -166,6 +166,17 @@ CONFIG. After both it reads LLR addresses and check-message entries written
 before the reset, and after the second it needs two more clean layers to
 set done1.
 
+The case flight in run hazards writes a different value to each of the 64
+check-message entries and then resets the slot eight times, each with one
+MSTORE alone in flight: ``rst_n`` is first low 1 to 8 edges after the edge
+that took the MSTORE, so the resets meet it at every edge from its
+acceptance to its entry write, and ``rst_n`` is low for 3 to 6 edges. Each
+MSTORE writes the value that its entry holds, which an MLOAD of that entry
+has just loaded into the registers, so the entry reads the same whether
+the write lands or not. After the last reset the case reads every entry
+back through the registers and the store port, so a write at another entry
+or of another value, during the reset or after it, shows in a store word.
+
 The reset cases and the runs that meet them are listed in the following
 table.
 
@@ -184,7 +195,9 @@ layer open and columns held at the reset        reset, hazards (meets)
 sticky status bits set at the reset             reset, reset turbo, hazards (meets)
 done flag and clean-layer count at the reset    hazards (meets)
 configuration after a reset, before any CONFIG  hazards (meets)
-LLR and check-message memory kept               hazards (meets)
+LLR and check-message memory kept               hazards (meets, flight)
+MSTORE in flight at the reset, from the edge    hazards (flight)
+that takes it to its entry write
 no transfer from edge A + 1 to edge B + 1, and  every run
 no ``issue_valid`` while a partition is in
 reset
@@ -569,7 +582,7 @@ backpressure         ``+test=backpressure +seed=1``                    hazards, 
                                                                        and gaps at the input ports
 lanes                ``+test=lanes``                                   written by the bench
 zsweep               ``+test=zsweep``                                  zsweep
-hazards              ``+test=hazards +case=hazards,meets``             hazards, then meets
+hazards              ``+test=hazards +case=hazards,meets,flight``      hazards, meets, then flight
 illegal              ``+test=illegal``                                 illegal
 backpressure zsweep  ``+test=backpressure +seed=3 +case=zsweep``       zsweep, as backpressure
 reset turbo          ``+test=reset +seed=3 +case=turbo``, with         turbo, reset in mid-traffic

@@ -12,7 +12,7 @@ import bg2
 import fec_model as fm
 import scheduler
 
-CASES = ("workload", "degree10", "rails", "turbo", "zsweep", "hazards", "illegal", "small", "meets")
+CASES = ("workload", "degree10", "rails", "turbo", "zsweep", "hazards", "illegal", "small", "meets", "flight")
 
 
 class Builder(scheduler.Stream):
@@ -26,13 +26,18 @@ class Builder(scheduler.Stream):
         """Status check once every operation so far has finished."""
         self.checkpoints.append((len(self.operations), self.slot.status))
 
-    def reset(self, edges, held=0, taken=False):
-        """Reset once every operation so far has finished. The store words of
-        the last held VSTOREs wait at the port, and the first of them is taken
-        at the reset's first edge when taken is set; the others are discarded."""
+    def reset(self, edges, held=0, taken=False, gap=0):
+        """Reset once every operation so far has finished, or with gap set,
+        with rst_n first sampled low gap edges after the edge that took the
+        last operation, which may then still be in flight. The model runs
+        every operation before the reset to its end, so the caller makes
+        sure that an operation in flight leaves the same state whether it
+        finishes or not. The store words of the last held VSTOREs wait at
+        the port, and the first of them is taken at the reset's first edge
+        when taken is set; the others are discarded."""
         stores = len(self.slot.stores)
         expected = stores - held - len(self.discarded)
-        self.resets.append((len(self.operations), len(self.loads), expected, edges, int(taken)))
+        self.resets.append((len(self.operations), len(self.loads), expected, edges, int(taken), gap))
         self.discarded.extend(range(stores - held + int(taken and held > 0), stores))
         self.slot.reset()
         self.intake = type(self.intake)()
@@ -612,6 +617,46 @@ def meets():
         raise AssertionError("two clean layers did not set done1")
     for address in range(57, 63):
         stream.op(fm.VSTORE, address=address, shift=0)
+    return stream
+
+
+def flight():
+    """Resets that meet an MSTORE at each edge of its flight, then every entry read back."""
+    rng = np.random.default_rng(113)
+    stream = Builder()
+
+    # A different value in every entry, from eight random words rotated by
+    # the entry number into one register at a time
+    for address in range(8):
+        stream.vload(address, random_lanes(rng, -128, 127))
+    for register in range(4):
+        stream.op(fm.RLOAD, address=register + 4, shift=0, ra=register)
+    for entry in range(fm.ENTRIES):
+        stream.op(fm.RLOAD, address=entry % 8, shift=entry, ra=entry % 4)
+        stream.op(fm.MSTORE, entry=entry, group=0)
+    values = stream.slot.entries.copy()
+    if len({tuple(lanes) for lanes in values}) != fm.ENTRIES or (values == 0).any():
+        raise AssertionError("entries are not all different, or a lane holds 0")
+
+    # An MSTORE alone in the slot, with rst_n first low 1 to 8 edges after the
+    # edge that took it. It writes the value that the entry holds, so the
+    # entry reads the same whether the write lands or not, and a write at
+    # any other entry, or of any other value, shows in the read-back.
+    for number, gap in enumerate(range(1, 9)):
+        entry = 5 + 7 * number
+        stream.op(fm.MLOAD, entry=entry, group=0)
+        stream.check_status()
+        stream.op(fm.MSTORE, entry=entry, group=0)
+        if not (stream.slot.entries == values).all():
+            raise AssertionError("the MSTORE in flight changes its entry")
+        stream.reset(3 + number % 4, gap=gap)
+
+    # Every entry read back through the registers
+    for entry in range(fm.ENTRIES):
+        group = entry % 2
+        registers = range(4 * group, 4 * group + 4)
+        stream.op(fm.MLOAD, entry=entry, group=group)
+        store_registers(stream, 8, registers)
     return stream
 
 

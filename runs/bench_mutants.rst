@@ -183,3 +183,59 @@ coverage passed in the same run (bench 246 s, mutants 964 s at two jobs).
 Random starts in the turbo reset run also apply to signoff's gate-level runs
 of that entry, whose own start values are given before the run's plusargs
 and so are replaced by seed 3.
+
+5. Lost reset of the entry write
+================================
+
+A one-line fault outside signoff's draw survived every CI test on commit
+``d3f4651``: ``fec_partition_control.v`` without ``stage4_mstore <= 1'b0``
+in its reset branch. A partition reset that starts while an MSTORE is in
+stage 4 then holds ``memory_write`` high through the reset, while the
+entry address and the lanes' register values change under it, so the
+message memory is written at other entries and with other values until
+the first edge after the reset. No earlier case let it show: the mid-traffic
+reset runs play their whole case again from its start, which writes every
+entry again, and the resets within the meets case wait until every
+operation has finished.
+
+The case flight, played third in run hazards (``+test=hazards
++case=hazards,meets,flight``), answers it. It writes a different value to
+every entry, then resets the slot eight times with one MSTORE alone in
+flight, ``rst_n`` first low 1 to 8 edges after the edge that took it, and
+reads every entry back through the registers and the store port. Each
+MSTORE writes the value that its entry holds, so the model needs no
+choice between the old and the new value. The bench takes the gap as a
+sixth field of each line of ``resets.txt``; the lines of the meets case
+carry a gap of 0 and are otherwise unchanged.
+
+The runs below were made on scratch Verilator builds at ``-O0`` (the bench
+built with ``OPT_FAST=-O0``, 2.5 minutes against 34 at the flow's
+setting), one of the RTL and one of an RTL copy with the fault, outside
+``rtl/``.
+
+==========================================  ==================================================
+Run                                         Result
+==========================================  ==================================================
+hazards run, RTL                            BENCH PASS, 1,949 cycles for its three cases
+hazards run, copy with the fault            BENCH FAIL: store word 0 (entry 0) differs in
+                                            64 lanes, expected ``c9`` got ``1a`` in lane 0
+flight with one reset line each, RTL        BENCH PASS at each gap 1 to 8
+flight with one reset line each, fault      BENCH FAIL at gap 4 only; the MSTORE taken 4 edges
+                                            before edge A is in stage 4 at the partitions'
+                                            first reset edge (A + 3)
+conflict build, all twelve runs             new counter ``reset_mstore_writing`` hit once, in
+                                            the hazards run; CONFLICTS PASS
+conflict build, hazards without flight      ``reset_mstore_writing hit MISS``, CONFLICTS FAIL
+flight with a gap of 17 (scratch case)      BENCH FAIL, reset 0 outside the case
+flight with a status check due at the       BENCH FAIL, reset 0 at gap 1: a status check or a
+reset (scratch case)                        load or store word before it is still due
+==========================================  ==================================================
+
+The fault itself was not run through signoff's mutation check, which
+draws its own mutants. The function checks were run again as
+``bench_mutants_2`` (``signoff run signoff/bearberry_fec.toml --only
+lock,design,bench,coverage,mutants -j 6``): bench 15 of 15 items passed
+(197 s, the twelve runs 12.0 s of simulation, the hazards run 0.55 s),
+coverage 100% of lines and 99.3% of branches (269 of 271), mutants 30 of
+30 and 18 of 20 in control logic, with the same two survivors as section
+1, SIGNOFF PARTIAL as ``--only`` leaves the other checks out.

@@ -220,3 +220,4 @@ top_groute_18,bearberry_fec,groute,-50.6,-270.7,-19.8,0,,,2026-12-24,459ffb3
 top_droute_10,bearberry_fec,droute,,,,,0,,2026-12-24,459ffb3
 top_eco_route_5,bearberry_fec,eco_route,-65.7,-620.7,6.2,,0,,2026-12-24,459ffb3
 top_signoff_20,bearberry_fec,signoff,-15.1,,-3.8,,0,,2026-12-24,459ffb3
+bench_mutants_2,bearberry_fec,mutants,,,,,,,2026-12-26,d3f4651+

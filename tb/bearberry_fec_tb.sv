@@ -24,8 +24,10 @@ module bearberry_fec_tb;
     localparam int     TURNAROUND_MAX  = 13;
 
     // A reset within a case waits this long after the last operation, so
-    // that every operation before it has finished.
+    // that every operation before it has finished, unless its line gives a
+    // gap, which sets rst_n low with that operation still in flight.
     localparam longint RESET_QUIET     = 24;
+    localparam int     RESET_GAP_MAX   = 16;
 
     localparam logic [3:0] OPCODE_CONFIG = 4'd1;
     localparam logic [3:0] OPCODE_CLEAR  = 4'd2;
@@ -112,6 +114,7 @@ module bearberry_fec_tb;
     int           reset_stores [$];
     int           reset_edges [$];
     bit           reset_store_taken [$];
+    int           reset_gap [$];
     string        case_names [$];
     bit           run_has_layers;
 
@@ -255,8 +258,11 @@ module bearberry_fec_tb;
     endtask
 
     // Each line gives the operations, load words and store words before a
-    // reset, the edges at which rst_n is low, and whether the first store
-    // word held at the port is taken at the reset's first edge.
+    // reset, the edges at which rst_n is low, whether the first store word
+    // held at the port is taken at the reset's first edge, and the gap: 0
+    // for a reset once the operations before it have finished, else the
+    // number of edges from the edge that took the last operation before the
+    // reset to the first edge that samples rst_n low.
     task automatic read_resets();
         int handle;
         int count;
@@ -264,18 +270,20 @@ module bearberry_fec_tb;
         int stores;
         int edges;
         int taken;
+        int gap;
         reset_operations.delete();
         reset_loads.delete();
         reset_stores.delete();
         reset_edges.delete();
         reset_store_taken.delete();
+        reset_gap.delete();
         handle = open_case_file("resets.txt");
         if (handle == 0) begin
             fail($sformatf("cannot open tests/cases/%s/resets.txt", case_name));
         end
-        while ($fscanf(handle, "%d %d %d %d %d", count, loads, stores, edges, taken) == 5) begin
+        while ($fscanf(handle, "%d %d %d %d %d %d", count, loads, stores, edges, taken, gap) == 6) begin
             if (count < 1 || count >= operations.size() || loads > load_words.size() || stores > store_words.size() ||
-                edges < 3 || taken > 1) begin
+                edges < 3 || taken < 0 || taken > 1 || gap < 0 || gap > RESET_GAP_MAX) begin
                 fail($sformatf("reset %0d outside the case", reset_operations.size()));
             end
             if (reset_operations.size() > 0 && count <= reset_operations[$]) begin
@@ -286,6 +294,7 @@ module bearberry_fec_tb;
             reset_stores.push_back(stores);
             reset_edges.push_back(edges);
             reset_store_taken.push_back(taken[0]);
+            reset_gap.push_back(gap);
         end
         if (!$feof(handle)) begin
             fail($sformatf("unreadable reset %0d in resets.txt", reset_operations.size()));
@@ -920,16 +929,28 @@ module bearberry_fec_tb;
             last_progress = cycle;
         end
 
-        // Reset within the case once the operations before it have finished
-        if (reset_due() && !check_due() && !op_valid && load_next == reset_loads[reset_next] &&
-            store_count == reset_stores[reset_next] && cycle >= last_op_cycle + RESET_QUIET) begin
+        // Reset within the case once the operations before it have finished,
+        // or at its gap after the edge that took the last of them. The edge
+        // that takes an operation follows the cycle that accounts it, and the
+        // reset's first edge follows the cycle after the one that calls it.
+        if (reset_due() && !check_due() && reset_gap[reset_next] == 0 && !op_valid &&
+            load_next == reset_loads[reset_next] && store_count == reset_stores[reset_next] &&
+            cycle >= last_op_cycle + RESET_QUIET) begin
+            case_reset();
+        end
+        else if (reset_due() && reset_gap[reset_next] > 0 && cycle == last_op_cycle + reset_gap[reset_next] - 1) begin
+            if (check_due() || load_next != reset_loads[reset_next] || store_count != reset_stores[reset_next]) begin
+                fail($sformatf("reset %0d at gap %0d: a status check or a load or store word before it is still due",
+                               reset_next, reset_gap[reset_next]));
+            end
             case_reset();
         end
     endtask
 
     task automatic case_reset();
-        $display("reset after %0d operations, %0d load and %0d store words, %0d edges low, store word taken at its first edge %0d",
-                 op_next, load_next, store_count, reset_edges[reset_next], reset_store_taken[reset_next]);
+        $display("reset after %0d operations, %0d load and %0d store words, %0d edges low, store word taken at its first edge %0d, gap %0d",
+                 op_next, load_next, store_count, reset_edges[reset_next], reset_store_taken[reset_next],
+                 reset_gap[reset_next]);
         apply_reset(reset_edges[reset_next], 1'b1, reset_store_taken[reset_next]);
 
         // Store words not taken are discarded

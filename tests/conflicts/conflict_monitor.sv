@@ -548,7 +548,8 @@ module slot_conflicts (
     input wire         column_restart,
     input wire         column_codeword,
     input wire [1:0]   done,
-    input wire [1:0]   store_skid_count
+    input wire [1:0]   store_skid_count,
+    input wire         partition_mstore
 );
 
     longint load_skid_full;
@@ -567,12 +568,14 @@ module slot_conflicts (
     longint reset_load_first;
     longint reset_taken_inside;
     longint reset_partition_issue;
+    longint reset_mstore_writing;
 
     logic   rst_n_previous;
     int     low_edges;
     int     high_edges;
     int     window;
     logic   partition_reset;
+    logic   partition_reset_previous;
 
     initial begin
         load_skid_full = 0;
@@ -591,6 +594,8 @@ module slot_conflicts (
         reset_load_first = 0;
         reset_taken_inside = 0;
         reset_partition_issue = 0;
+        reset_mstore_writing = 0;
+        partition_reset_previous = 1'b0;
         rst_n_previous = 1'b1;
         low_edges = 0;
         high_edges = 100;
@@ -648,6 +653,12 @@ module slot_conflicts (
             reset_partition_issue++;
         end
 
+        // An MSTORE's entry write at the partitions' first reset edge
+        partition_reset_previous <= partition_reset;
+        if (partition_reset && !partition_reset_previous && partition_mstore) begin
+            reset_mstore_writing++;
+        end
+
         // Ports
         if (!reset && rst_n) begin
             if (op_valid && !op_ready) op_skid_full++;
@@ -678,6 +689,7 @@ module slot_conflicts (
         $display("CONFLICT reset_load_first %0d", reset_load_first);
         $display("CONFLICT reset_taken_inside %0d", reset_taken_inside);
         $display("CONFLICT reset_partition_issue %0d", reset_partition_issue);
+        $display("CONFLICT reset_mstore_writing %0d", reset_mstore_writing);
     end
 
 endmodule
@@ -702,5 +714,6 @@ bind bearberry_fec slot_conflicts u_slot_conflicts (
     .column_restart         (column_restart),
     .column_codeword        (column_codeword),
     .done                   (done),
-    .store_skid_count       (u_llr_memory.skid_count)
+    .store_skid_count       (u_llr_memory.skid_count),
+    .partition_mstore       (u_partition0.u_control.output_mstore)
 );

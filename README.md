@@ -48,7 +48,14 @@ by make from an empty build folder (flow files of commit `c29fe2a`):
 
 The RTL is frozen (commit `f1ad41e`, plan section 2.8). The bench,
 coverage and mutant figures come from the sign-off runs named, on that
-RTL, whose bench runs the whole top. CI passed from a clean checkout of `32c372a` in 15 minutes, at low priority beside the top's route. The flow figures come
+RTL, whose bench runs the whole top. The bench's hazards run also plays
+the case flight: eight resets, each meeting one MSTORE at a different edge
+of its flight, then every check-message entry read back. It fails on an
+RTL copy whose stage-4 entry write keeps its value through reset, a fault
+that every earlier test passed (`runs/bench_mutants.rst` section 5), and
+the function checks passed on it with the same coverage and mutant
+figures (bench_mutants_2). CI passed from a clean checkout of `32c372a`
+in 15 minutes, at low priority beside the top's route. The flow figures come
 from the runs named in the table, whose commits `runs/runs.csv` lists.
 Every figure that rests on the typical-only SRAM model or on a partition
 view is an estimate.
@@ -64,7 +71,7 @@ and scan chains (7 minutes) ran beside the partition's route.
 |---|---|---|---|
 | Sustained circulant rate (bench) | at least 0.70 | 0.8169 | partition_signoff_21, top_signoff_19 |
 | Worst layer turnaround, every run (bench) | at most 13 cycles | 13 | partition_signoff_21, top_signoff_19 |
-| Mutants caught, all / control | 85% / 70% | 30 of 30 (one more proved equivalent) / 18 of 20; survivors 94 and 105 | top_signoff_19 |
+| Mutants caught, all / control | 85% / 70% | 30 of 30 (one more proved equivalent) / 18 of 20; survivors 94 and 105 | top_signoff_19, bench_mutants_2 |
 | Circulant rate, schedule simulation | at least 0.70 | 0.8169 in the bench's window (0.8180 from the first read to the last write-back) | `runs/schedule_sim.rst` section 5 |
 | Partition cells at first synthesis | estimate 20,000 | 45,275 | partition_signoff_21 |
 | Partition routing, DRC, LVS | no violation | 0 router violations after 9 passes; routing, DRC and LVS passed | partition_droute_6, partition_signoff_21 |

@@ -209,9 +209,11 @@ sixth field of each line of ``resets.txt``; the lines of the meets case
 carry a gap of 0 and are otherwise unchanged.
 
 The runs below were made on scratch Verilator builds at ``-O0`` (the bench
-built with ``OPT_FAST=-O0``, 2.5 minutes against 34 at the flow's
-setting), one of the RTL and one of an RTL copy with the fault, outside
-``rtl/``.
+built with ``OPT_FAST=-O0``, 2.5 minutes against 34 to 44 with the
+flags of ``make bench``), one of the RTL and one of an RTL copy with the
+fault, outside ``rtl/``. ``make bench`` itself, built again after the
+change, passed all twelve runs in 13.7 s of run time, the hazards run in
+0.59 s.
 
 ==========================================  ==================================================
 Run                                         Result

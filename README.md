@@ -54,8 +54,8 @@ of its flight, then every check-message entry read back. It fails on an
 RTL copy whose stage-4 entry write keeps its value through reset, a fault
 that every earlier test passed (`runs/bench_mutants.rst` section 5), and
 the function checks passed on it with the same coverage and mutant
-figures (bench_mutants_2). CI passed from a clean checkout of `32c372a`
-in 15 minutes, at low priority beside the top's route. The flow figures come
+figures (bench_mutants_2). CI passed from a clean checkout of `646e703`
+in 18 minutes, at low priority. The flow figures come
 from the runs named in the table, whose commits `runs/runs.csv` lists.
 Every figure that rests on the typical-only SRAM model or on a partition
 view is an estimate.
@@ -165,8 +165,8 @@ The test command, which CI runs, is:
 
     make ci
 
-On this machine it passed from a clean checkout of commit `32c372a` in
-15 minutes, run at low priority beside a top route.
+On this machine it passed from a clean checkout of commit `646e703` in
+18 minutes, run at low priority.
 
 It runs `signoff` on lock, design, bench, coverage and mutants at the top and
 on lock, design and bench for the partition, the partition flow through
